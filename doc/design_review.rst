@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, with concrete cases worked through it step by step. Each
+fault below was shown with a failing case, and the plan was changed. The
+last column names the bench run (``+test=NAME`` of the top bench), the case
+folder under ``tests/cases`` or the layout run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A window whose first beat is one of the last three 16-byte beats of
+       a 4 KB page is one INCR burst across the page boundary, which AXI4
+       forbids
+     - high
+     - Such a window is read as two bursts, both counted as outstanding,
+       and joined in the realigner
+     - ``+test=pages`` (case ``page_ends``); the bench's AXI slave asserts
+       that no burst crosses 4 KB in every run
+   * - DR-2
+     - 16 outstanding bursts hold 1,448 credit-cycles per segment at a
+       64-cycle read latency, which needs 90.5 fabric cycles against 90
+     - medium
+     - 32 outstanding bursts, counted on the core side
+     - ``+test=workload`` at a read latency of 64 fabric cycles prints
+       ``segment_cycles``
+   * - DR-3
+     - A 150-base read cut greedily gives 108 + 42 bases, and fixed
+       alternating groups leave one group idle half the time
+     - medium
+     - Near-equal cut, group chosen by least queued work, a group starts as
+       soon as it is free
+     - ``+test=mixed`` (case ``mixed_lengths``)
+   * - DR-4
+     - A core reset alone left the fabric half of the AR FIFO non-empty and
+       stale R beats were read as new data; a fabric reset cleared a Gray
+       pointer in one step
+     - high
+     - Either reset clears both FIFO halves through a handshake; the fabric
+       side drains the beats still owed; the core issues only after a
+       synchronized fabric-ready
+     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=all_resets``
+   * - DR-5
+     - Windows ran past the reference ends, positions below the band offset
+       underflowed, and error responses were scored as bases
+     - high
+     - The configuration carries the reference length, windows are
+       clamped, bases outside never match, an error response empties its
+       slot or bucket
+     - ``+test=ends`` (case ``ref_ends_errors``)
+   * - DR-6
+     - With band 32 and threshold 16, a 12-base deletion near base 60 passes
+       scoring, but the 16-wide traceback band cannot follow it, and the
+       record with about 45 mismatches was emitted with a flag
+     - medium
+     - The encoder applies the threshold to the traceback score and emits
+       the raw segment (kind 3) when it fails
+     - ``+test=indel`` (case ``indel_edge``)
+   * - DR-7
+     - A core reset 0.3 ns after an edge with ``s_axis_tvalid`` high left
+       ``s_axis_tready`` at 1 for the next edge, because scan flops have no
+       reset pin
+     - medium
+     - Flops reset through D; the handshake outputs are forced inactive by
+       the asynchronously asserted reset
+     - ``+test=core_reset`` and ``+test=fabric_reset`` check the handshake
+       outputs in the cycle after assertion and access the port in the
+       first cycle after release
+   * - DR-8
+     - Checkerboard bumps put VDD and VSS pads over one M9 strap
+     - high
+     - Bumps alternate by column
+     - Top power grid script; routing and LVS of the top (not run yet)
+   * - DR-9
+     - The top's IR share was exceeded at the tiles with the fewest bumps
+       and at four packed 256x32 SRAMs
+     - high
+     - Shares of 0.5% tile and 1.9% top; straps sized for the sparsest
+       tile; SRAMs spread so that no bump column pair feeds more than two
+     - Sign-off IR at both levels and the per-placement IR script (not run
+       yet)
+   * - DR-10
+     - Tile width sized before scan, taps and the clock tree gave 66 to 76%
+       utilization on the routed tile
+     - medium
+     - Utilization defined on the routed tile; width sized from the
+       scan-swapped netlist with taps plus 8%
+     - Tile floorplan script prints the derivation; utilization script on
+       the routed tile (not run yet)
+   * - DR-11
+     - The cell budget used light-load SLVT flop figures
+     - low
+     - Budget with LVT scan flop figures; flops stay out of SLVT
+     - Placed timing of the tile at SS (``runs/``)
+   * - R2-1
+     - After a fabric reset alone, the memory still returns the rest of the
+       first set of reads, and fetch takes them for the answers to the
+       reissued reads, shifting every later window
+     - high
+     - The fabric reset may be released only after this master's reads
+       have been flushed from the interconnect (``interface.rst``,
+       Resets); the bench's slave flushes at the reset and asserts that no
+       R beat arrives without an outstanding read
+     - ``+test=fabric_reset``; the slave's assertion in every run
+   * - R2-2
+     - A core reset alone, a few picoseconds before a fabric edge, reaches
+       the fabric-side FIFO flops through an asynchronously cleared
+       synchronizer, so some flops sample it and others do not
+     - high
+     - Inside the logic each reset level is synchronized on assertion and
+       release; only the port handshakes use the asynchronously asserted
+       level; the surviving side stops, clears its halves and acknowledges
+     - ``+test=all_resets`` and ``+test=core_reset``; the crossings check
+       of the sign-off
+   * - R2-3
+     - Cutting a read into near-equal segments needs its length before the
+       read ends, so a long read filled any buffer and hung the engine
+     - high
+     - The read's header beat carries its length, and the cut is 108 bases
+       while more than 216 remain, then two near-equal halves
+     - ``+test=mixed`` (reads up to 400 bases) and the reference model

@@ -1,0 +1,447 @@
+Chapala-RCE plan
+================
+
+Chapala-RCE is one of the two reference-based read compressors of a
+sequencer storage controller. It stores short reads as a reference position
+plus edits. Reads arrive on a 64-bit AXI4-Stream and are cut into segments
+of up to 108 bases. For each segment the engine finds up to 16 candidate
+reference positions through a DRAM index, scores every candidate in a
+banded edit-distance array, realigns the best one and emits its position
+and edits on a second 64-bit AXI4-Stream. A segment that does not align
+well enough leaves as raw bases.
+
+The engine is built in ASAP7 at 1.1 GHz as eight hardened scoring tiles
+(``rce_tile``) and a top (``rce_top``) that holds all other logic and the
+seven SRAMs. What is seen at the ports is specified in ``interface.rst``.
+This document gives the structure, the sizes and margins, the floorplan and
+the clocking.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock
+     - Function
+   * - Stream input
+     - top
+     - core_clk
+     - Accepts ``s_axis`` beats, applies configuration packets, cuts each
+       read into segments and writes each segment into the pending SRAM
+   * - Minimizer
+     - top
+     - core_clk
+     - Hashes every 15-mer of a segment (one a cycle), keeps the window
+       minimizers and selects the four with the lowest hash
+   * - Fetch
+     - top
+     - core_clk, fabric_clk
+     - AXI4 read master. Reads an index bucket for each minimizer and a
+       reference window for each candidate, splits bursts at 4 KB, realigns
+       the windows into the reference SRAMs
+   * - Dispatch
+     - top
+     - core_clk
+     - Assigns segments to lane groups and streams query and reference
+       bases to the tiles. Its last stage for each tile sits in that tile's
+       notch
+   * - Scoring tile
+     - tile
+     - core_clk
+     - Four lanes of ``BAND_WIDTH`` cells. Returns the score and end
+       diagonal of each candidate
+   * - Select
+     - top
+     - core_clk
+     - Picks the best candidate of each segment and applies the threshold
+   * - Traceback
+     - top
+     - core_clk
+     - Two lanes of 16 cells that realign the best candidate, write 2-bit
+       directions and walk them back into an edit list
+   * - Encoder
+     - top
+     - core_clk
+     - Emits position plus edits, or the raw segment, in input order
+   * - TAP
+     - top
+     - tck
+     - IEEE 1149.1 controller with BYPASS, IDCODE and the BIST registers
+   * - Memory BIST
+     - top
+     - core_clk
+     - March controller for all seven SRAMs at core speed
+
+A segment passes through the units in this order. Each unit hands on to
+the next through a valid and ready handshake, so a slow unit stalls the ones
+before it and loses nothing.
+
+Throughput
+----------
+
+A candidate takes ``2L + B`` cycles in a lane, 248 at ``L`` = 108 and
+``B`` = 32. Sixteen candidates every 124 cycles need
+16 x 248 / 124 = 32 lanes busy in every cycle, so no lane may idle between
+candidates. The lanes run in two lock-step groups of 16: tiles 0 to 3 form
+the north group and tiles 4 to 7 the south group. The four lanes of a tile
+share the query stream, and the 16 lanes of a group score the 16
+candidates of one segment side by side.
+
+Each segment is assigned, when its fetch starts, to the group with the
+least queued work, and a group starts its next segment in the cycle after
+the last one ends. The interval then follows the mean of ``2L + B`` over the
+segments: with 108-base segments the groups alternate with starts 124
+cycles apart, and at another band width the interval is ``(216 + B)/2``
+cycles.
+
+The read cut keeps segments long. While more than 216 bases remain, the
+input unit cuts 108 bases. It splits a remainder of 109 to 216 bases into
+two nearly equal halves, and a remainder of 108 or less is one segment. The
+read length comes in the read's header beat, so the unit knows the
+remainder at every cut and needs no buffer beyond one segment.
+
+Fetch
+-----
+
+The fetch unit reads 4 index beats and at most 16 x 4 window beats for each
+segment, since 139 bases from an arbitrary start span at most four 64-base
+beats. That is 68 beats per 124 core cycles (112.7 ns), or 90 fabric cycles,
+so the R channel is at most 76% busy. All reads use one ID, so data returns
+in order.
+
+Each burst holds a credit from its AR push to its last R beat popped on the
+core side. With a read latency of 64 fabric cycles plus about 6 cycles of
+crossing and pin registers, one segment's 20 bursts hold about 1,450
+credit-cycles, which 16 credits would serve only in 90.5 fabric cycles,
+above the 90 available. The unit therefore allows 32 outstanding bursts. A
+window that would cross a 4 KB boundary is read as two bursts, and both
+hold a credit. Below about 56 bases per segment the read channel, not the
+lanes, sets the rate.
+
+Windows are realigned on the way in, so each takes five 64-bit words (160
+bases for the 139 needed). Each group has its own reference SRAM with three
+80-word slots (filling, scoring, traceback), 240 of its 256 words. A slot is
+freed after its traceback has read the best window. Each SRAM then sees 80
+writes and 85 reads per 248 cycles, 67% of its port.
+
+Scoring tile
+------------
+
+A lane computes the banded edit distance of ``interface.rst`` with one cell
+for each diagonal. Cell ``d`` computes ``D[i][i+d]`` in cycle ``2i + d``
+after the candidate's row-0 element, so one anti-diagonal is finished in
+every cycle and each cell works in every other cycle. The query enters at
+cell 0 and moves up one cell a cycle. Reference bases enter at cell
+``B - 1`` and move down. Because the next candidate's first reference bases
+must enter while the current candidate still runs, each lane has two
+reference chains, used by alternate candidates and fed in opposite cycle
+parities, so that candidates follow back to back. A minimum chain travels
+with the query and collects ``D[L][L+d]`` as the last query base passes
+each cell.
+
+Each cell holds a mismatch add, the +1 increments, a three-way minimum with
+saturation and the chain select, all in one cycle because of the
+anti-diagonal dependence. There are ``4 x BAND_WIDTH`` cells, 128 at
+``B`` = 32. The budget for that cycle is
+
+.. code-block:: text
+
+   909 ps period
+   - 27 ps setup uncertainty
+   - 93 ps LVT scan flop clock to Q at SS with a score bit's load
+   - 24 ps setup
+   - 15 ps skew
+   = 750 ps, or 714 ps after the 5% late derate
+
+A first count with LVT gates at SS gives about 490 ps for the recursion.
+Flops stay out of SLVT, which is kept for the recursion within the 25% cap.
+Every tile port is registered right at the pin on both sides, and the
+partition budget is 60% of the period outside the tile and 40% inside.
+
+.. list-table:: Tile ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``core_clk``, ``rst_n``
+     - in
+     - Core clock, and the core reset already synchronized by the top
+   * - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - in, in, out
+     - Scan, 12 chains of at most 400 flops
+   * - ``disp_qvalid``, ``disp_start``, ``disp_last``, ``disp_chain``,
+       ``disp_qbase[1:0]``
+     - in
+     - Query element of the shared query stream
+   * - ``disp_lane_en[3:0]``
+     - in
+     - Lanes that score the candidate, with ``disp_start``
+   * - ``disp_rbase[7:0]``, ``disp_rvalid[3:0]``
+     - in
+     - One reference base and its valid bit for each lane
+   * - ``res_valid[3:0]``, ``res_score[31:0]``, ``res_end[23:0]``
+     - out
+     - Each lane's result: valid, score and end diagonal
+
+The port timing is counted from the cycle in which ``disp_start`` is
+presented. Query element ``k`` (``k`` = 0 to ``L``) is presented in cycle
+``2k``. Element 0 is the row-0 element and element ``k`` carries query base
+``k - 1``. Reference base ``n`` of a lane is presented in cycle
+``2n + 3 - B`` on chain 0 and ``2n + 2 - B`` on chain 1.
+
+Traceback
+---------
+
+Each group has its own traceback lane. A forward pass of ``2L + 16`` = 232
+cycles writes one 32-bit word (16 cells x 2 bits) for each anti-diagonal
+into one SRAM of the lane's pair, while the walk of the previous segment
+reads at most 232 words from the other. The traceback band is centred on
+the end diagonal of the best candidate, and it can miss the scoring lane's
+path when the net insertion or deletion exceeds 8 bases. The encoder
+therefore applies the score threshold to the traceback score and emits the
+raw segment when it fails. It merges the two groups' records back into
+input order.
+
+The walk reads one direction word a step. The next address depends on the
+data just read, and read data must go straight into a register, so a step
+takes two cycles. A walk of ``L`` diagonal steps fits the 248-cycle group
+interval. A path with many indels takes longer and stalls the group's next
+traceback, which lowers throughput but loses nothing.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Words x bits
+     - Size (um)
+     - Place
+   * - Pending segments
+     - fakeram7_64x256
+     - 1
+     - 64 x 256
+     - 33.25 x 46.80
+     - spine, west
+   * - Reference windows
+     - fakeram_256x64
+     - 2
+     - 256 x 64
+     - 16.72 x 42.00
+     - spine, centre
+   * - Traceback directions
+     - fakeram7_256x32
+     - 4
+     - 256 x 32
+     - 8.36 x 42.00
+     - spine, east
+
+All are single-port with a one-cycle read. Pins are on the left edge on M4,
+and supply stripes run on M4. Reference SRAM 0 and traceback SRAMs 0 and 1
+serve the north group, the others the south group. Their Liberty is typical
+only, so they carry a 10% derate, and every figure that rests on them is an
+estimate. Read data (218 ps after the clock) goes straight into a register.
+Each macro sits behind a wrapper that holds the BIST multiplexer and
+compare. The project writes its own behavioural models, because the kit
+ships only an empty stub for fakeram7_64x256. The models can plant a
+dynamic read-destructive fault at one word from a plusarg.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                  north edge: TAP, AXI4 master, clocks and resets
+     +----------+--+----------+--+----------+--+----------+
+     |  tile 0  |  |  tile 1  |  |  tile 2  |  |  tile 3  |   R0, 80 um
+     +--+       |  +--+       |  +--+       |  +--+       |
+   W |N |_______|__|N |_______|__|N |_______|__|N |_______|
+   s | input, minimizer, pending | fetch, ref SRAMs, select | traceback, SRAMs, encoder | E m_axis
+   _ |N |~~~~~~~|~~|N |~~~~~~~|~~|N |~~~~~~~|~~|N |~~~~~~~~
+   a +--+       |  +--+       |  +--+       |  +--+       |
+   x |  tile 4  |  |  tile 5  |  |  tile 6  |  |  tile 7  |   MX, 80 um
+     +----------+--+----------+--+----------+--+----------+
+                  south edge: scan ports, scan_en, test_mode
+
+A tile is 80 um tall, two bump pitches. Utilization is the standard-cell
+area with taps (fill and decap excluded) over the L-shaped core of the
+routed tile, ``80 W - (W/4) x 20 = 75 W`` um2, and its target is 58%. The
+width ``W`` follows from the scan-swapped netlist with taps plus a reserve
+of about 8% for the clock tree and repair, and is corrected after the first
+routed tile. The notch (N) is ``W/4`` by 20 um at the tile's spine-side
+west corner. It holds the top's dispatch stage for that tile, and all tile
+pins lie on the remaining ``3W/4`` of the spine edge. The south row is the
+north row mirrored about the x axis.
+
+Channels between tiles are 8 um (10 um at most). The spine is 60 um tall,
+the 46.8 um SRAM plus a pin-access channel, so the die is about
+``4W + 24`` by 220 um. SRAMs are spread along the spine in data-flow order
+so that no 80 um bump column pair feeds more than two of them: the pending
+SRAM in the west, one reference SRAM on each side of the centre, and each
+traceback pair beside its lane. SRAMs stay R0 or MY, with their pins facing
+the logic that they serve. Tiles route M1 to M6, the top routes M1 to M7
+(M7 over the tiles), and M8 and M9 carry power only.
+
+The tile abstract describes the L shape with OVERLAP obstructions, so that
+the placer and legalizer accept the top's cells in the notch. ASAP7's
+technology LEF has no OVERLAP layer, so the flow adds it in a run-time copy
+outside the repository.
+
+Power grid and IR drop
+----------------------
+
+Bumps are M9 pads at a 40 um pitch. Columns alternate between VDD and VSS,
+so each M9 strap lies under pads of one net, and both tile rows, mirrored or
+not, see the same nets. The bump grid is symmetric about the die's
+horizontal centre line. The top runs M9 straps under the bump columns, M8
+straps across them and M7 straps over the tiles and the spine, with M5 and
+M6 macro grids over the SRAMs' M4 stripes. A tile has M1 and M2 rails and
+M3, M5 and M6 straps, with its supply pins on M6. Strap pitch and width
+follow from the drop budget, sized for the tile placement with the fewest
+bumps over it and for the SRAMs.
+
+The limit is 3% per rail at 1.25 times peak power, which is 2.4% at the
+peak workload's power, where the sign-off measures. It is shared as 0.5%
+inside a tile, fed from its own pins, and 1.9% at the top, from the bumps to
+the tile pins and the top's cells. The top has M8 and M9 to itself, so it
+takes the larger share. The project's own script adds the worst top drop at
+a tile's pins to the tile's own drop for each of the eight placements, the
+mirrored ones included.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.909 ns
+     - 27 / 8 ps
+     - everything not listed below
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 1.25 ns
+     - 38 / 8 ps
+     - AXI4 master side
+   * - ``tck``
+     - ``tck``
+     - 40 ns
+     - 38 / 8 ps
+     - TAP
+
+The three clocks are asynchronous. The core and fabric domains meet in two
+asynchronous FIFOs with Gray pointers (AR requests out, R data in) and in
+reset handshakes in both directions. TCK meets the core through a
+synchronized BIST run level and synchronized status levels. Synchronizers,
+clock gates and SRAMs are instantiated only through wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held values
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0, BIST idle
+     - as in the table above
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``core_clk`` and ``fabric_clk`` at 100 MHz, ``tck`` at 25 MHz
+   * - ``mbist``
+     - ``scan_en`` = 0, ``test_mode`` = 0, BIST owns the SRAM ports
+     - as in ``func``
+
+Resets
+------
+
+Resets are ``core_rst_n``, ``fabric_rst_n`` and ``trst_n``, active low. Each
+is asserted asynchronously and released synchronously in the domain that it
+clears, and the clocks run while it is held. ASAP7's scan flops have no
+reset pin, so flops reset through D, and only the reset synchronizers clear
+asynchronously. A reset synchronizer's output, asserted asynchronously,
+forces the handshake outputs (``s_axis_tready``, ``m_axis_tvalid``,
+``m_axi_arvalid``, ``m_axi_rready``) inactive at once, so no port accepts a
+transfer while the logic behind it is in reset. The logic itself takes a
+further synchronized copy, so that every flop of a domain sees the reset in
+the same cycle, on assertion and on release.
+
+The two domains never reset each other directly. When one resets alone, the
+other learns it through a synchronized level, stops using the FIFOs,
+clears its own halves and acknowledges, and the two restart together once
+both sides are out of reset.
+
+- A core reset alone clears every segment in flight. The fabric side stops
+  issuing and drains the beats still owed, counted by a register that only
+  the fabric reset clears, before it accepts new requests.
+- A fabric reset alone drops the reads in flight. The fetch unit issues
+  them again once the synchronized fabric-ready level returns, so no segment
+  is lost. The integrator must flush this master's reads from the
+  interconnect before releasing the fabric reset, since otherwise the old
+  data would be taken for the answers to the reissued reads.
+- A TAP reset alone stops a BIST run and returns the SRAMs to function.
+
+The minimum lengths of ``interface.rst`` cover the reset synchronizers
+(three cycles), the handshake with the other domain (about eight of its
+cycles) and the release, with margin.
+
+Test
+----
+
+Every flop is on a scan chain except the TAP's and the reset
+synchronizers', which clear asynchronously and are bypassed in test mode.
+Chains hold at most 400 flops, stay within one clock domain and never end on
+a synchronizer's first stage. Flops are swapped for scan flops after the
+floorplan and stitched by location after the first global placement. A
+tile's 12 chains come out on its spine edge and go straight to top ports.
+The top has 20 core chains and 2 fabric chains of its own, so the block has
+118 scan inputs and outputs. Clock gates are ASAP7 ICGs whose test enable
+is ``scan_en``. The chip's pad ring holds the boundary-scan register, so the
+block has none.
+
+Memory BIST runs the March sequence of ``interface.rst`` on all seven SRAMs
+in parallel at core speed. Each write is followed by reads of the same word
+on four consecutive cycles, for both data values, in both address orders,
+with solid and checkerboard backgrounds. This is the test for a dynamic
+read-destructive fault described in "A New Built-In Current Sensor Scheme
+to Detect Dynamic Faults in Nano-Scale SRAMs" (section II.A, Fault Model
+Adopted) and in "Comparing different solutions for testing resistive
+defects in low-power SRAMs" (section IV.B, the March RAW test).
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers. Each
+stream and AXI port is registered at the pin, so the paths inside the block
+are a pin, a buffer and a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside (period - outside - uncertainty)
+   * - ``s_axis`` inputs, ``m_axis_tready``
+     - 480 ps
+     - 402 ps
+   * - ``m_axis`` outputs, ``s_axis_tready``
+     - 455 ps
+     - 427 ps
+   * - AXI4 master
+     - 625 ps
+     - 587 ps
+   * - Tile inputs and outputs (inside the tile)
+     - 545 ps (60%)
+     - 337 ps (40% less uncertainty)
