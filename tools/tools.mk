@@ -1,0 +1,17 @@
+# Tool commands
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy sim
+EQUIV := eqcheck
+
+# Synthesis runs the script with its settings in the environment
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_EFFORT ?= high
+
+# The layout tool ends long steps at the deadline, so no stage runs past 20 minutes
+PNR_DEADLINE ?= 1140
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -deadline $(PNR_DEADLINE) -exit
+
+# Versions, part of every stage's stamp
+TOOL_VERSIONS = $(shell $(SYNTH) --version; $(PNR) --version)
