@@ -1,0 +1,119 @@
+# Chapala-RCE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD ?= build
+THREADS ?= 4
+SEED ?= 1
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_NAME_L := LVT
+VT_NAME_R := RVT
+VT_NAME_SL := SLVT
+corner_libs = $(filter-out %FAKE.lib,$(foreach vt,$(2),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(VT_NAME_$(vt))_$(1)_nldm_*.lib*))))
+cell_lefs = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Flops without a scan twin, and flops and latches off LVT, are kept out.
+# The small cells stay out as in the kit's own flow, to ease routing.
+dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* \
+           $(foreach vt,$(filter-out L,$(1)),DFF*_$(vt) DHL*_$(vt) DLL*_$(vt))
+
+# Stamps
+# A stamp holds the hash of a stage's inputs and settings, and is rewritten
+# only when that hash changes, so a stage reruns only on a change of content.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Scoring tile
+include flow/rce_tile.mk
+TILE_DONT_USE := $(call dont_use,$(TILE_VT))
+TILE_SETTINGS := $(TOOL_VERSIONS) $(TILE_VT) $(TILE_DONT_USE) $(THREADS) $(SEED)
+TILE_FLOW := flow/load.tcl flow/rce_tile.tcl flow/rce_tile.mk $(TILE_SDC_FILES)
+
+TILE_SYNTH_ENV := SYNTH_TOP=rce_tile SYNTH_NETLIST=$(TILE)/1_synth.v SYNTH_REPORTS=$(TILE)/reports \
+  SYNTH_FILE_LIST=$(TILE)/1_synth.f SYNTH_PARAMETERS='$(TILE_PARAMETERS)' SYNTH_SDC=$(TILE_SDC) \
+  SYNTH_LIBS='$(call corner_libs,SS,$(TILE_VT))' SYNTH_LEFS='$(TECH_LEF) $(call cell_lefs,$(TILE_VT))' \
+  SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl SYNTH_DONT_USE='$(TILE_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  SYNTH_TIE_HIGH='$(TILE_TIE_HIGH)' SYNTH_TIE_LOW='$(TILE_TIE_LOW)' THREADS=$(THREADS) SEED=$(SEED)
+
+TILE_PNR_ENV := DESIGN=rce_tile BUILD_DIR=$(TILE) REPORT_DIR=$(TILE)/reports SDC=$(TILE_SDC) \
+  PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(call cell_lefs,$(TILE_VT))' \
+  SS_LIBS='$(call corner_libs,SS,$(TILE_VT))' FF_LIBS='$(call corner_libs,FF,$(TILE_VT))' \
+  DONT_USE='$(TILE_DONT_USE)' THREADS=$(THREADS) SEED=$(SEED)
+
+# Run one layout stage: script, input, log name
+define tile_stage
+	@mkdir -p $(TILE)/logs
+	@echo "$(3): $(PNR) $(1)"
+	@$(TILE_PNR_ENV) STAGE_INPUT=$(2) $(PNR_RUN) $(1) 2>&1 | tee $(TILE)/logs/$(3).log
+endef
+
+.PHONY: tile synth-tile floorplan-tile pdn-tile scan-tile place-tile clean-tile
+tile: place-tile
+synth-tile: $(TILE)/1_synth.v
+floorplan-tile: $(TILE)/2_floorplan.odb
+pdn-tile: $(TILE)/3_pdn.odb
+scan-tile: $(TILE)/4_scan.odb
+place-tile: $(TILE)/5_place.odb
+
+$(TILE)/1_synth.stamp: FORCE
+	$(call stamp,$(TILE_RTL) tools/synth.tcl tools/tools.mk flow/rce_tile.mk $(TILE_SDC_FILES),$(TILE_SETTINGS) $(TILE_PARAMETERS) $(SYNTH_EFFORT))
+
+$(TILE)/1_synth.v: $(TILE)/1_synth.stamp
+	@mkdir -p $(TILE)/logs
+	@printf '%s\n' $(TILE_RTL) > $(TILE)/1_synth.f
+	@echo "1_synth: $(SYNTH_RUN)"
+	@$(TILE_SYNTH_ENV) $(SYNTH_RUN) 2>&1 | tee $(TILE)/logs/1_synth.log
+
+$(TILE)/2_floorplan.stamp: $(TILE)/1_synth.v FORCE
+	$(call stamp,$< flow/tile_floorplan.tcl flow/scan_cells.tcl $(TILE_FLOW),$(TILE_SETTINGS))
+
+$(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.stamp
+	$(call tile_stage,flow/tile_floorplan.tcl,$(TILE)/1_synth.v,2_floorplan)
+
+$(TILE)/3_pdn.stamp: $(TILE)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/tile_pdn.tcl $(TILE_FLOW),$(TILE_SETTINGS))
+
+$(TILE)/3_pdn.odb: $(TILE)/3_pdn.stamp
+	$(call tile_stage,flow/tile_pdn.tcl,$(TILE)/2_floorplan.odb,3_pdn)
+
+$(TILE)/4_scan.stamp: $(TILE)/3_pdn.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl flow/scan_cells.tcl $(TILE_FLOW),$(TILE_SETTINGS))
+
+$(TILE)/4_scan.odb: $(TILE)/4_scan.stamp
+	$(call tile_stage,flow/scan_swap.tcl,$(TILE)/3_pdn.odb,4_scan)
+
+$(TILE)/5_1_global.stamp: $(TILE)/4_scan.odb FORCE
+	$(call stamp,$< flow/global_place.tcl $(TILE_FLOW),$(TILE_SETTINGS))
+
+$(TILE)/5_1_global.odb: $(TILE)/5_1_global.stamp
+	$(call tile_stage,flow/global_place.tcl,$(TILE)/4_scan.odb,5_1_global)
+
+$(TILE)/5_2_stitch.stamp: $(TILE)/5_1_global.odb FORCE
+	$(call stamp,$< flow/scan_stitch.tcl flow/scan_cells.tcl $(TILE_FLOW),$(TILE_SETTINGS))
+
+$(TILE)/5_2_stitch.odb: $(TILE)/5_2_stitch.stamp
+	$(call tile_stage,flow/scan_stitch.tcl,$(TILE)/5_1_global.odb,5_2_stitch)
+
+$(TILE)/5_place.stamp: $(TILE)/5_2_stitch.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/place_report.tcl $(TILE_FLOW),$(TILE_SETTINGS))
+
+$(TILE)/5_place.odb: $(TILE)/5_place.stamp
+	$(call tile_stage,flow/place.tcl,$(TILE)/5_2_stitch.odb,5_place)
+
+clean-tile:
+	rm -rf $(TILE)

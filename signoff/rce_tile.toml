@@ -1,0 +1,20 @@
+include = "signoff/rce_tile.limits.toml"
+design = "designs/rce_tile.json"
+
+[files]
+synth = "build/rce_tile/1_synth.v"
+def = "build/rce_tile/5_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rce_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rce_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
