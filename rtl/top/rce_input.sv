@@ -552,7 +552,7 @@ module rce_input
   // its bases stay in the assembly register while the input is closed.
   assign engine_idle = (in_flight == 7'd0) & ~word_valid & port_empty & ~rotated_valid & (state != P_FILL) & (state != P_HEAD);
 
-  next_length_ready : assert property (@(posedge clk) disable iff (!rst_n) queue_pop |-> queue_count != 2'd0);
-  retire_in_flight : assert property (@(posedge clk) disable iff (!rst_n) retire_valid |-> in_flight != 7'd0 || written);
+  next_length_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_pop |-> queue_count != 2'd0);
+  retire_in_flight : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) retire_valid |-> in_flight != 7'd0 || written);
 
 endmodule

@@ -216,6 +216,6 @@ module rce_input_port (
 
   assign config_taken = pin_taken & pin_user & (expect_first | (state == BLIND));
 
-  skid_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) pin_taken |-> count < 3'(DEPTH) || do_pop);
+  skid_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pin_taken |-> count < 3'(DEPTH) || do_pop);
 
 endmodule

@@ -362,10 +362,10 @@ module rce_minimizer
     end
   end
 
-  candidate_behind_list : assert property (@(posedge clk) disable iff (!rst_n)
+  candidate_behind_list : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     cand_valid |-> (!list_valid[0] || cand_pos > list_pos[0]) && (!list_valid[1] || cand_pos > list_pos[1])
                 && (!list_valid[2] || cand_pos > list_pos[2]) && (!list_valid[3] || cand_pos > list_pos[3]));
-  no_token_while_done : assert property (@(posedge clk) disable iff (!rst_n) list_done |-> !cand_valid && !cand_end);
-  held_in_range : assert property (@(posedge clk) disable iff (!rst_n) held <= 2'd2);
+  no_token_while_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) list_done |-> !cand_valid && !cand_end);
+  held_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held <= 2'd2);
 
 endmodule

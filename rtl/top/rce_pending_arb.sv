@@ -135,6 +135,6 @@ module rce_pending_arb (
     read_data <= sram_rdata;
   end
 
-  one_grant : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({pw_gnt, read_gnt}));
+  one_grant : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({pw_gnt, read_gnt}));
 
 endmodule
