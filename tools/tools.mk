@@ -15,3 +15,6 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -deadline $(PNR_DEADLIN
 
 # Versions, part of every stage's stamp
 TOOL_VERSIONS = $(shell $(SYNTH) --version; $(PNR) --version)
+
+# Equivalence of a layout netlist to the RTL, with its settings in the environment
+EQUIV_RUN = tools/equiv.sh
