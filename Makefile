@@ -117,3 +117,75 @@ $(TILE)/5_place.odb: $(TILE)/5_place.stamp
 
 clean-tile:
 	rm -rf $(TILE)
+
+# Top level
+include flow/rce_top.mk
+
+# Continuous integration
+# ci runs every step to its end, so that one failure hides no other, and
+# closes on a count of the steps. The top is checked on its synthesized
+# netlist, and on its placed DEF where one has been built.
+CI := $(BUILD)/ci
+TOP_DIR := $(or $(TOP_BUILD),$(BUILD)/rce_top)
+TOP_DEF := $(wildcard $(TOP_DIR)/5_place.def)
+TILE_STAGE_LOGS := $(foreach stage,2_floorplan 3_pdn 4_scan 5_1_global 5_2_stitch 5_place,$(TILE)/logs/$(stage).log)
+TILE_CHECK_LEFS := $(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,$(TILE_VT)))
+TOP_CHECK_LEFS := $(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,$(sort $(TILE_VT) $(TOP_VT))) $(TILE_LEF) $(SRAM_LEFS))
+CI_STEPS := ci-tile-function ci-top-function ci-place-tile ci-tile-logs ci-tile-equiv ci-tile-early ci-top-early \
+  ci-tile-floorplan ci-tile-scan $(if $(TOP_DEF),ci-top-floorplan ci-top-scan) ci-slvt ci-selftest
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@echo "ci: steps $(CI_STEPS)"
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Function of each level, with the mutants once the bench passes
+ci-tile-function:
+	signoff run signoff/rce_tile.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI)/tile-function
+
+ci-top-function:
+	signoff run signoff/rce_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI)/top-function
+
+# Tile layout through placement
+ci-place-tile: $(TILE)/5_place.odb
+
+ci-tile-logs: $(TILE)/5_place.odb
+	python3 checks/flow_logs.py --messages tools/flow_messages.txt $(TILE_STAGE_LOGS)
+
+ci-tile-equiv: $(TILE)/5_place.odb
+	EQUIV_TOP=rce_tile EQUIV_NETLIST=$(TILE)/5_place.v EQUIV_DIR=$(CI)/tile-equiv EQUIV_RTL='$(TILE_RTL)' \
+	  EQUIV_PARAMETERS='$(TILE_PARAMETERS)' EQUIV_LIBS='$(call corner_libs,SS,$(TILE_VT))' \
+	  EQUIV_CLOCKS=core_clk EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out THREADS=$(THREADS) $(EQUIV_RUN)
+
+# Constraints and taps before routing
+ci-tile-early: $(TILE)/5_place.odb
+	signoff run signoff/rce_tile.toml -j $(THREADS) --early $(TILE)/5_place.def --out $(CI)/tile-early
+
+ci-top-early: $(TOP_DIR)/1_synth.v $(TILE_LEF)
+	signoff run signoff/rce_top.toml -j $(THREADS) --early $(or $(TOP_DEF),$(TOP_DIR)/1_synth.v) --out $(CI)/top-early
+
+# The project's own checks
+ci-tile-floorplan: $(TILE)/5_place.odb
+	python3 checks/floorplan_targets.py --level rce_tile --def $(TILE)/5_place.def $(TILE_CHECK_LEFS)
+
+ci-tile-scan: $(TILE)/5_place.odb
+	python3 checks/scan_chains.py --level rce_tile --def $(TILE)/5_place.def $(TILE_CHECK_LEFS)
+
+ci-top-floorplan: $(TILE_LEF)
+	python3 checks/floorplan_targets.py --level rce_top --def $(TOP_DEF) $(TOP_CHECK_LEFS)
+
+ci-top-scan: $(TILE)/5_place.odb $(TILE_LEF)
+	python3 checks/scan_chains.py --level rce_top --def $(TOP_DEF) --block rce_tile=$(TILE)/5_place.def $(TOP_CHECK_LEFS)
+
+ci-slvt: $(TILE)/5_place.odb $(if $(TOP_DEF),$(TILE_LEF))
+	python3 checks/slvt_share.py --def $(TILE)/5_place.def $(if $(TOP_DEF),--def $(TOP_DEF) $(TOP_CHECK_LEFS),$(TILE_CHECK_LEFS))
+
+ci-selftest: $(TILE)/5_place.odb
+	BUILD=$(BUILD) TOP_DEF=$(TOP_DEF) TOP_TILE_LEF=$(TILE_LEF) bash checks/selftest.sh

@@ -1,0 +1,190 @@
+#!/usr/bin/env bash
+# Self-test of the project's own checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+WORK=$BUILD/checks/selftest
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+LEF_DIR=$FLOW_HOME/platforms/asap7/lef
+MESSAGES=${FLOW_MESSAGES:-tools/flow_messages.txt}
+TILE_DEF=${TILE_DEF:-$BUILD/rce_tile/5_place.def}
+TILE_LOGS=${TILE_LOGS:-$BUILD/rce_tile/logs}
+TOP_DEF=${TOP_DEF:-$(ls $BUILD/rce_top/5_place.def $BUILD/top/5_place.def $BUILD/top/2_floorplan.def 2>/dev/null | head -n 1)}
+TOP_TILE_LEF=${TOP_TILE_LEF:-$(ls $BUILD/rce_top/views/rce_tile.lef $BUILD/top/views/rce_tile.lef 2>/dev/null | head -n 1)}
+RUN_FLOW=${RUN_FLOW:-1}
+
+rm -rf "$WORK"
+mkdir -p "$WORK"
+LAYOUTS=$WORK/layouts
+CELL_LEFS=(--lef "$LEF_DIR/asap7_tech_1x_201209.lef" --lef "$LEF_DIR/asap7sc7p5t_28_L_1x_220121a.lef"
+           --lef "$LEF_DIR/asap7sc7p5t_28_SL_1x_220121a.lef")
+SRAM_LEFS=(--lef "$LEF_DIR/fakeram7_64x256.lef" --lef "$LEF_DIR/fakeram_256x64.lef" --lef "$LEF_DIR/fakeram7_256x32.lef")
+TOP_LEFS=("${CELL_LEFS[@]}" --lef "$LAYOUTS/rce_tile.lef" "${SRAM_LEFS[@]}")
+REAL_TOP_LEFS=("${CELL_LEFS[@]}" --lef "$TOP_TILE_LEF" "${SRAM_LEFS[@]}")
+CHECKS=checks
+passed=0
+failed=0
+
+# Run one check and compare its verdict with the expected one
+# expect PASS|FAIL "text of the fault" name command...
+expect() {
+  local want=$1 text=$2 name=$3
+  shift 3
+  local log=$WORK/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  local last
+  last=$(tail -n 1 "$log")
+  local good=0
+  if [ "$want" = PASS ]; then
+    [ $status -eq 0 ] && [[ $last == "CHECK PASS "* ]] && good=1
+  else
+    [ $status -ne 0 ] && [[ $last == "CHECK FAIL "* ]] && grep -qF -- "$text" "$log" && good=1
+  fi
+  if [ $good -eq 1 ]; then
+    passed=$((passed + 1))
+    echo "ok    $name: $last"
+  else
+    failed=$((failed + 1))
+    echo "WRONG $name: expected $want${text:+ with \"$text\"}, exit $status: $last"
+  fi
+}
+
+# Write a faulty copy of a DEF
+fault() {
+  python3 $CHECKS/selftest_layouts.py fault "$@" | sed 's/^/      /'
+}
+
+echo "== layouts"
+python3 $CHECKS/selftest_layouts.py generate "$LAYOUTS" | sed 's/^/      /'
+
+echo "== floorplan targets, tile"
+FLOORPLAN=(python3 $CHECKS/floorplan_targets.py "${CELL_LEFS[@]}")
+expect PASS "" tile_good "${FLOORPLAN[@]}" --level rce_tile --def "$LAYOUTS/rce_tile.def"
+expect PASS "" tile_routed_good "${FLOORPLAN[@]}" --level rce_tile --def "$LAYOUTS/rce_tile_routed.def"
+for source in "$LAYOUTS/rce_tile.def" "$TILE_DEF"; do
+  [ -f "$source" ] || { echo "      no $source, its faulty copies are skipped"; continue; }
+  tag=$([ "$source" = "$TILE_DEF" ] && echo real || echo small)
+  fault cell-in-notch "$source" "$WORK/${tag}_cell_in_notch.def"
+  expect FAIL "cells lie in the notch" ${tag}_tile_cell_in_notch "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/${tag}_cell_in_notch.def"
+  fault pin-north "$source" "$WORK/${tag}_pin_north.def"
+  expect FAIL "not on the south edge east of the notch" ${tag}_tile_pin_north "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/${tag}_pin_north.def"
+  fault row-in-notch "$source" "$WORK/${tag}_row_in_notch.def"
+  expect FAIL "rows reach into the notch" ${tag}_tile_row_in_notch "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/${tag}_row_in_notch.def"
+  fault wire-in-notch "$source" "$WORK/${tag}_wire_in_notch.def"
+  expect FAIL "lie in the notch, such as VDD" ${tag}_tile_wire_in_notch "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/${tag}_wire_in_notch.def"
+  fault tall-die "$source" "$WORK/${tag}_tall_die.def"
+  expect FAIL "die height is 81.080 um" ${tag}_tile_tall_die "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/${tag}_tall_die.def"
+  fault crowded "$source" "$WORK/${tag}_crowded.def"
+  expect FAIL "placed utilization" ${tag}_tile_crowded "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/${tag}_crowded.def"
+done
+fault wire-m7 "$LAYOUTS/rce_tile_routed.def" "$WORK/routed_m7.def"
+expect FAIL "signal wires on M7, above M6" tile_routed_m7 "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/routed_m7.def"
+sed 's/^set routing_layers .*/set routing_layers M2-M7/' flow/rce_tile.tcl > "$WORK/rce_tile_m7.tcl"
+expect FAIL "routing_layers reaches M7, above M6" tile_settings_m7 "${FLOORPLAN[@]}" --level rce_tile \
+  --def "$LAYOUTS/rce_tile.def" --settings "$WORK/rce_tile_m7.tcl"
+expect FAIL "cannot run" tile_missing_def "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/no_such.def"
+sed '0,/^COMPONENTS/s//FLOORPLAN 12 ;\nCOMPONENTS/' "$LAYOUTS/rce_tile.def" > "$WORK/unreadable.def"
+expect FAIL "unknown statement FLOORPLAN" tile_unreadable "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/unreadable.def"
+
+echo "== floorplan targets, top"
+TOP_FLOORPLAN=(python3 $CHECKS/floorplan_targets.py "${TOP_LEFS[@]}" --level rce_top)
+expect PASS "" top_good "${TOP_FLOORPLAN[@]}" --def "$LAYOUTS/rce_top.def"
+sources=("$LAYOUTS/rce_top.def")
+if [ -n "$TOP_DEF" ] && [ -f "$TOP_DEF" ] && [ -f "$TOP_TILE_LEF" ]; then
+  sources+=("$TOP_DEF")
+else
+  echo "      no placed or floorplanned top with its tile LEF, so only the small top is used"
+fi
+for source in "${sources[@]}"; do
+  if [ "$source" = "$LAYOUTS/rce_top.def" ]; then
+    tag=small
+    command=("${TOP_FLOORPLAN[@]}")
+  else
+    tag=real
+    command=(python3 $CHECKS/floorplan_targets.py "${REAL_TOP_LEFS[@]}" --level rce_top --allow-unplaced)
+  fi
+  fault macro-rotated "$source" "$WORK/${tag}_macro_rotated.def"
+  expect FAIL "is S, not N (R0) or FN (MY)" ${tag}_top_macro_rotated "${command[@]}" --def "$WORK/${tag}_macro_rotated.def"
+  fault tile-unmirrored "$source" "$WORK/${tag}_tile_unmirrored.def"
+  expect FAIL "are not FS" ${tag}_top_tile_unmirrored "${command[@]}" --def "$WORK/${tag}_tile_unmirrored.def"
+  fault wide-channel "$source" "$WORK/${tag}_wide_channel.def"
+  expect FAIL "channel between u_tile2 and u_tile3" ${tag}_top_wide_channel "${command[@]}" --def "$WORK/${tag}_wide_channel.def"
+  fault pin-wrong-edge "$source" "$WORK/${tag}_pin_wrong_edge.def"
+  expect FAIL "not on the west edge" ${tag}_top_pin_wrong_edge "${command[@]}" --def "$WORK/${tag}_pin_wrong_edge.def"
+done
+fault notch-cell-astray "$LAYOUTS/rce_top.def" "$WORK/notch_cell_astray.def"
+expect FAIL "notch stage cells are outside their notch" top_notch_cell_astray "${TOP_FLOORPLAN[@]}" --def "$WORK/notch_cell_astray.def"
+fault cell-in-tile "$LAYOUTS/rce_top.def" "$WORK/cell_in_tile.def"
+expect FAIL "top cells lie in a tile's L outline" top_cell_in_tile "${TOP_FLOORPLAN[@]}" --def "$WORK/cell_in_tile.def"
+sed 's/^set edge_ver_layers .*/set edge_ver_layers {M3 M5 M8}/' flow/top_settings.tcl > "$WORK/top_settings_m8.tcl" 2>/dev/null
+expect FAIL "edge_ver_layers reaches M8, above M7" top_settings_m8 "${TOP_FLOORPLAN[@]}" \
+  --def "$LAYOUTS/rce_top.def" --settings "$WORK/top_settings_m8.tcl"
+
+echo "== scan chains"
+SCAN=(python3 $CHECKS/scan_chains.py "${TOP_LEFS[@]}")
+expect PASS "" scan_tile_good "${SCAN[@]}" --level rce_tile --def "$LAYOUTS/rce_tile.def"
+expect PASS "" scan_top_good "${SCAN[@]}" --level rce_top --def "$LAYOUTS/rce_top.def" --block "rce_tile=$LAYOUTS/rce_tile.def"
+expect FAIL "chain 0 holds 401 flops, more than 400" scan_401 "${SCAN[@]}" --level rce_tile --def "$LAYOUTS/rce_tile_chain401.def"
+fault sync-end "$LAYOUTS/rce_tile.def" "$WORK/sync_end.def"
+expect FAIL "chain 3 ends on the synchronizer's first stage" scan_sync_end "${SCAN[@]}" --level rce_tile --def "$WORK/sync_end.def"
+fault two-clocks "$LAYOUTS/rce_top.def" "$WORK/top_two_clocks.def"
+expect FAIL "spans the clock domains core_clk, fabric_clk" scan_top_two_clocks "${SCAN[@]}" --level rce_top \
+  --def "$WORK/top_two_clocks.def" --block "rce_tile=$LAYOUTS/rce_tile.def"
+if [ -f "$TILE_DEF" ]; then
+  expect PASS "" scan_real_tile "${SCAN[@]}" --level rce_tile --def "$TILE_DEF"
+  fault long-chain "$TILE_DEF" "$WORK/long_chain.def"
+  expect FAIL "more than 400" scan_real_long_chain "${SCAN[@]}" --level rce_tile --def "$WORK/long_chain.def"
+  fault swapped-outputs "$TILE_DEF" "$WORK/swapped_outputs.def"
+  expect FAIL "chain 0 ends at scan_out[1], not scan_out[0]" scan_real_swapped "${SCAN[@]}" --level rce_tile --def "$WORK/swapped_outputs.def"
+  fault two-clocks "$TILE_DEF" "$WORK/two_clocks.def"
+  expect FAIL "spans the clock domains core_clk, rst_n" scan_real_two_clocks "${SCAN[@]}" --level rce_tile --def "$WORK/two_clocks.def"
+fi
+
+echo "== SLVT share"
+SLVT=(python3 $CHECKS/slvt_share.py "${TOP_LEFS[@]}")
+expect PASS "" slvt_good "${SLVT[@]}" --def "$LAYOUTS/rce_tile.def" --def "$LAYOUTS/rce_top.def"
+for source in "$LAYOUTS/rce_tile.def" "$TILE_DEF"; do
+  [ -f "$source" ] || continue
+  tag=$([ "$source" = "$TILE_DEF" ] && echo real || echo small)
+  fault slvt "$source" "$WORK/${tag}_slvt.def"
+  expect FAIL "rce_tile: SLVT share" ${tag}_slvt_tile "${SLVT[@]}" --def "$WORK/${tag}_slvt.def"
+done
+fault slvt "$LAYOUTS/rce_top.def" "$WORK/top_slvt.def"
+expect FAIL "rce_top: SLVT share" slvt_top "${SLVT[@]}" --def "$LAYOUTS/rce_tile.def" --def "$WORK/top_slvt.def"
+
+echo "== flow logs"
+LOGS=(python3 $CHECKS/flow_logs.py --messages "$MESSAGES")
+if [ -d "$TILE_LOGS" ]; then
+  expect PASS "" logs_real "${LOGS[@]}" "$TILE_LOGS"/*.log
+fi
+for kind in unconstrained unmatched macro supply; do
+  mkdir -p "$WORK/logs_$kind"
+  printf 'stage start\n' > "$WORK/logs_$kind/stage.log"
+  grep "^example $kind " "$MESSAGES" 2>/dev/null | cut -d' ' -f3- >> "$WORK/logs_$kind/stage.log"
+  case $kind in
+    unconstrained) text="unconstrained endpoints" ;;
+    unmatched) text="constraints that match nothing" ;;
+    macro) text="illegal macro or cell placement" ;;
+    supply) text="unconnected supply" ;;
+  esac
+  expect FAIL "the logs report $text" logs_$kind "${LOGS[@]}" "$WORK/logs_$kind/stage.log"
+done
+expect FAIL "cannot run" logs_missing "${LOGS[@]}" "$WORK/no_such.log"
+
+# Run the tile flow with constraints that name ports it lacks and give no delays
+if [ "$RUN_FLOW" = 1 ]; then
+  cat > "$WORK/bad.sdc" <<'EOF'
+create_clock -name core_clk -period 909 [get_ports core_clk]
+set_false_path -from [get_ports no_such_port]
+EOF
+  echo "      running the tile flow to placement with $WORK/bad.sdc"
+  make --no-print-directory BUILD="$WORK/flow" TILE_SDC="$WORK/bad.sdc" place-tile > "$WORK/flow.log" 2>&1
+  echo "      flow exit $?, logs in $WORK/flow/rce_tile/logs"
+  expect FAIL "the logs report constraints that match nothing" logs_bad_flow "${LOGS[@]}" "$WORK"/flow/rce_tile/logs/*.log
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
