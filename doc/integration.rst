@@ -48,9 +48,9 @@ Test access
 -----------
 
 ``test_mode`` = 1 bypasses the reset synchronizers, so that scan controls
-every reset. ``scan_en`` = 1 shifts the 118 chains: chains 0 to 95 are the
-tiles' (tile ``t`` owns chains ``12t`` to ``12t + 11``), chains 96 to 115 the
-top's core domain and chains 116 and 117 its fabric domain. No chain holds
+every reset. ``scan_en`` = 1 shifts the 188 chains: chains 0 to 95 are the
+tiles' (tile ``t`` owns chains ``12t`` to ``12t + 11``), chains 96 to 179 the
+top's core domain and chains 180 to 187 its fabric domain. No chain holds
 more than 400 flops. The TAP's and the reset synchronizers' flops are not on
 chains. The TAP has no boundary-scan register: the chip's pad ring holds it.
 Memory BIST is run through the TAP's MBIST_CTRL and MBIST_STATUS registers

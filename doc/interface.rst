@@ -91,10 +91,10 @@ All stream and AXI ports are registered at the pin.
      - in
      -
      - Scan shift enable and test mode; both 0 in function
-   * - ``scan_in[117:0]``, ``scan_out[117:0]``
+   * - ``scan_in[187:0]``, ``scan_out[187:0]``
      - in, out
      -
-     - Scan chains (96 from the tiles, 22 of the top's own)
+     - Scan chains (96 from the tiles, 92 of the top's own)
 
 The AXI4 master has no ID, size, burst, cache or protection signals. Every
 read is an INCR burst of 16-byte beats (ARSIZE is the bus width) with one

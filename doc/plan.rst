@@ -90,9 +90,11 @@ the north group and tiles 4 to 7 the south group. The four lanes of a tile
 share the query stream, and the 16 lanes of a group score the 16
 candidates of one segment side by side.
 
-Each segment is assigned, when its fetch starts, to the group with the
-least queued work, and a group starts its next segment in the cycle after
-the last one ends. The interval then follows the mean of ``2L + B`` over the
+Each segment is assigned, when its first index bucket returns, to the group
+with the least queued work among the groups with a free reference slot, and
+a group starts its next segment in the cycle after the last one ends. The
+index reads need no slot, so a segment does not hold one through the index
+round trip. Segments are assigned in input order. The interval then follows the mean of ``2L + B`` over the
 segments: with 108-base segments the groups alternate with starts 124
 cycles apart, and at another band width the interval is ``(216 + B)/2``
 cycles.
@@ -406,8 +408,9 @@ Chains hold at most 400 flops, stay within one clock domain and never end on
 a synchronizer's first stage. Flops are swapped for scan flops after the
 floorplan and stitched by location after the first global placement. A
 tile's 12 chains come out on its spine edge and go straight to top ports.
-The top has 20 core chains and 2 fabric chains of its own, so the block has
-118 scan inputs and outputs. Clock gates are ASAP7 ICGs whose test enable
+The top has 84 core chains and 8 fabric chains of its own, sized for its
+33,000 flops at most 400 to a chain, so the block has 188 scan inputs and
+outputs. Clock gates are ASAP7 ICGs whose test enable
 is ``scan_en``. The chip's pad ring holds the boundary-scan register, so the
 block has none.
 

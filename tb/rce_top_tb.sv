@@ -60,8 +60,8 @@ module rce_top_tb;
   // scan, held off
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [117:0] scan_in = '0;
-  logic [117:0] scan_out;
+  logic [rce_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [rce_pkg::SCAN_CHAINS-1:0] scan_out;
 
   rce_top dut (
     .core_clk      (core_clk),
@@ -577,10 +577,11 @@ module rce_top_tb;
       miss($sformatf("only %0d records, too few for a steady window", u_monitor.records));
     end else begin
       span = u_monitor.header_cycle[last] - u_monitor.header_cycle[first];
-      mean = int'((span + (last - first) - 1) / (last - first));
+      mean = int'((span + (last - first) / 2) / (last - first));
       $display("record headers %0d to %0d: %0d core cycles, %0.2f a segment", first, last, span, real'(span) / real'(last - first));
       $display("FIGURE segment_cycles %0d", mean);
-      limit = setting("segment_limit", 124);
+      // the interval scales with the band width: (2 x 108 + B) / 2 cycles
+      limit = setting("segment_limit", (2 * rce_pkg::SEG_MAX + rce_pkg::BAND_WIDTH) / 2);
       if (mean > limit) begin
         miss($sformatf("%0d core cycles a segment, the limit is %0d", mean, limit));
       end

@@ -12,8 +12,8 @@ package rce_pkg;
 
   // scan chains
   localparam int TILE_SCAN_CHAINS = 12;
-  localparam int TOP_CORE_CHAINS = 20;
-  localparam int TOP_FABRIC_CHAINS = 2;
+  localparam int TOP_CORE_CHAINS = 84;
+  localparam int TOP_FABRIC_CHAINS = 8;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_CORE_CHAINS + TOP_FABRIC_CHAINS;
 
   // storage

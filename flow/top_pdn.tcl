@@ -1,0 +1,114 @@
+# Top power grid
+
+source flow/top_load.tcl
+source flow/top_bumps.tcl
+source flow/top_notch.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bumps
+set bumps [bump_grid [$die dx] [$die dy] [expr {round($bump_pitch * $dbu)}] [expr {round($bump_size * $dbu)}]]
+set columns [lsort -integer -unique [lmap bump $bumps {lindex $bump 0}]]
+set rows [lsort -integer -unique [lmap bump $bumps {lindex $bump 1}]]
+puts [format "Bumps: %d columns by %d rows, %.0f um pitch, first column at %.3f um, first row at %.3f um" \
+  [llength $columns] [llength $rows] $bump_pitch [expr {[lindex $columns 0] / double($dbu)}] \
+  [expr {[lindex $rows 0] / double($dbu)}]]
+
+# Build the core grid with the tiles aside
+# pdngen clears the whole box of a fixed macro on the layers that the macro
+# uses, notch included, which would leave the notch rows without rails. The
+# tiles are put back and joined to the grid in a second pass, so the first
+# pass reports their supply pins as cut off.
+set tiles [tiles_aside $block]
+
+# Core grid
+# Rails feed the cells of the spine and the notches through via stacks to
+# the M7 straps, which run over everything, tiles included. M8 straps cross
+# them, and the M9 straps lie under the bump columns, one net each. Layers
+# M3 to M6 carry no straps, since they would run through the tiles.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+foreach {layer strap} [list M7 $m7_strap M8 $m8_strap] {
+  add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] -pitch [dict get $strap pitch] \
+    -spacing [dict get $strap spacing] -offset [dict get $strap offset] -extend_to_boundary
+}
+
+# The straps are placed from the core's edge, so the first one is offset to
+# the first bump column. A set of two (VDD, VSS) repeats every two columns.
+set m9_offset [expr {([lindex $columns 0] - [$core xMin]) / double($dbu) - $m9_strap_width / 2}]
+add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch [expr {2 * $bump_pitch}] \
+  -spacing [expr {$bump_pitch - $m9_strap_width}] -offset $m9_offset -starts_with POWER -extend_to_boundary
+
+# Vias
+# Via arrays at the default pitch break the spacing rules of V6 and V8 on
+# wide straps, hence the cut pitches.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs
+# The SRAMs' supply stripes run on M4. M5 straps cross them, and M6 straps
+# join those to the M7 straps of the core grid.
+define_pdn_grid -name srams -macro -cells {fakeram.*} -grid_over_boundary -halo 0
+add_pdn_stripe -grid srams -layer M5 -width [dict get $sram_m5_strap width] -pitch [dict get $sram_m5_strap pitch] \
+  -spacing [dict get $sram_m5_strap spacing] -offset [dict get $sram_m5_strap offset]
+add_pdn_stripe -grid srams -layer M6 -width [dict get $sram_m6_strap width] -pitch [dict get $sram_m6_strap pitch] \
+  -spacing [dict get $sram_m6_strap spacing] -offset [dict get $sram_m6_strap offset]
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# Tiles
+# Each tile's supply pins are its M6 straps, which the M7 straps cross.
+pdngen -reset
+tiles_back $tiles
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -existing
+define_pdn_grid -name tiles -macro -cells rce_tile -grid_over_boundary
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# Check the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Bump list for the sign-off's power sources
+# A bump touches its M9 strap over the pad's height, so each bump is given
+# as five points on the strap's centre line, a quarter of the pad apart.
+set fragment [open $build/bumps.toml w]
+puts $fragment "# under \[power\]"
+set listing [open $build/bumps.csv w]
+puts $listing "net,layer,x_um,y_um"
+foreach net {VDD VSS} {
+  set points {}
+  foreach bump $bumps {
+    lassign $bump x y bump_net
+    if {$bump_net ne $net} {
+      continue
+    }
+    puts $listing [format "%s,M9,%.3f,%.3f" $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    foreach step {-2 -1 0 1 2} {
+      set offset [expr {$step * $bump_size / 4}]
+      lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $offset}]]
+    }
+  }
+  puts $fragment "sources.$net = \[\n  [join $points ",\n  "]\n\]"
+}
+close $fragment
+close $listing
+puts "Bumps: [llength $bumps] written to $build/bumps.csv, sources to $build/bumps.toml"
+
+write_db $build/3_pdn.odb

@@ -1,0 +1,69 @@
+# Top layout settings
+
+# Floorplan
+# Two rows of four tiles about the spine. The south row is the north row
+# mirrored about the x axis, so both face the spine with their notch and pins.
+set tile_pattern {^u_tile([0-9]+)$}
+set tiles_per_row 4
+set channel_width 8.0
+set channel_width_max 10.0
+set spine_height 60.0
+# The top's cells may fill at most this share of the spine's and notches' rows.
+set spine_utilization_max 0.65
+set edge_margin 0.54
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+# Row pieces beside a macro narrower than this get no tap, so none are kept.
+set row_min_width 14.0
+
+# SRAMs
+# Found by master name, in data-flow order from west to east. Within a use,
+# instances are taken in name order, the first half serving the north group.
+set pending_master fakeram7_64x256
+set reference_master fakeram_256x64
+set traceback_master fakeram7_256x32
+set sram_halo 1.0
+# Room at the west and east ends for the stream port registers
+set end_zone 20.0
+
+# Pins
+# The edges' pins use the layers that the tiles leave free next to them:
+# every vertical layer in the channels, M7 over the tiles.
+set edge_hor_layers {M4}
+set edge_ver_layers {M3 M5 M7}
+set west_ports {s_axis_*}
+set east_ports {m_axis_*}
+set tap_ports {tck tms tdi trst_n tdo}
+set fabric_ports {m_axi_* core_clk core_rst_n fabric_clk fabric_rst_n}
+set scan_ports {scan_en test_mode scan_in* scan_out*}
+
+# Power grid
+# Bumps are M9 pads on a 40 um grid, in columns of one net each. The budget
+# is 1.9% of 0.7 V (13.3 mV) at the typical corner with 1.5 W/mm2 over the
+# die. On the placed top (112 mW) the worst drop was 4.3 mV on VDD and 6.9 mV
+# on VSS, at the spine's east end, which lies farthest from a VSS column.
+# With M8 straps every 10 um it was 6.9 and 11.1 mV. M7 straps must stay
+# closer than the narrowest SRAM (8.36 um), or it is left unconnected.
+set bump_pitch 40.0
+set bump_size 16.0
+set supply_mv 700.0
+set drop_budget_pct 1.9
+set power_density 1.5
+set rail_width 0.018
+set m7_strap {width 0.544 pitch 5.12 spacing 2.016 offset 1.0}
+# Long M8 straps of 1 um or wider need 1 um to the next one.
+set m8_strap {width 1.6 pitch 5.2 spacing 1.0 offset 2.0}
+set m9_strap_width 1.6
+set sram_m5_strap {width 0.12 pitch 2.7 spacing 0.072 offset 1.0}
+set sram_m6_strap {width 0.288 pitch 2.7 spacing 0.096 offset 0.5}
+
+# Placement
+set place_density 0.62
+set routing_layers M2-M7
+set ideal_clock_slew 30
+set core_chains 84
+set fabric_chains 8
+set max_chain 400
+# A synchronizer's first stage never ends a chain. Synchronizer instances
+# end in "sync", and their register is "chain".
+set sync_first_pattern {sync\.chain\[0\]}
