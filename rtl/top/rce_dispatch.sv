@@ -133,7 +133,7 @@ module rce_dispatch
 
   // Read the staged segment's query
   // The buffer frees when the launched segment's query moves into the
-  // shifter at tau = -1, 66 cycles after the launch.
+  // shifter at tau = -1, BAND_WIDTH + 34 cycles after the launch.
   assign pr_req = staged & staged_lanes & (query_state == QUERY_EMPTY);
   assign pr_addr = staged_addr;
 

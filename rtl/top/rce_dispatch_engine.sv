@@ -43,10 +43,16 @@ module rce_dispatch_engine
 );
 
   // tau follows the tile's cycle count, so tile cycle 0 is tau = 0, and a
-  // value computed in cycle tau reaches the tile pins at tau + 2. A launch
-  // leaves room for the first reads at tau = -65.
-  localparam logic signed [9:0] FIRST_TAU = -10'sd66;
-  localparam logic signed [8:0] FIRST_BASE = -9'sd17;
+  // value computed in cycle tau reaches the tile pins at tau + 2. Base n
+  // leaves the lane shifter at tau = 2n + 1 - BAND_WIDTH on chain 0 and one
+  // cycle earlier on chain 1. The launch sits BAND_WIDTH + 34 cycles ahead of
+  // tau = 0 so that lane 15 reads its first word just in time for base 0,
+  // with no spare bits left in its shifter.
+  localparam int FIRST_CYCLE = -(BAND_WIDTH + 34);
+  localparam logic signed [9:0] FIRST_TAU = 10'(FIRST_CYCLE);
+  localparam logic signed [8:0] FIRST_BASE = 9'((FIRST_CYCLE + BAND_WIDTH) / 2);
+  localparam logic signed [9:0] DONE_OFFSET = 10'(BAND_WIDTH - 3);
+  localparam logic signed [9:0] FOLLOW_OFFSET = 10'(BAND_WIDTH - 2 + FIRST_CYCLE);
 
   logic signed [9:0]            tau;
   logic [9:0]                   read_pos;
@@ -83,8 +89,9 @@ module rce_dispatch_engine
   logic [3:0]                   lane_delay2;
 
   // Space short segments as if they had 15 bases
-  // The reference schedule of the next segment on this chain needs at
-  // least 62 cycles between segment starts.
+  // A segment with candidates holds at least one 15-base k-mer, so real
+  // traffic never meets this floor. It keeps segment starts at least
+  // B + 30 cycles apart.
   assign spaced_len = (launch_len < 7'd15) ? 7'd15 : launch_len;
 
   // Count the segment's cycles
@@ -116,12 +123,13 @@ module rce_dispatch_engine
   end
 
   // Latch the segment
+  // done_tau is the cycle of the last base n = L + B - 2 on chain 0.
   // follow_tau is one cycle before the first cycle in which the other
   // engine may launch: its cycle 0 then falls right after this segment's
   // last cycle 2L + B - 1.
   assign launch_last_tau = $signed({2'b00, launch_len, 1'b0}) - 10'sd2;
-  assign launch_done_tau = $signed({2'b00, launch_len, 1'b0}) + 10'sd29;
-  assign launch_follow_tau = $signed({2'b00, spaced_len, 1'b0}) - 10'sd36;
+  assign launch_done_tau = $signed({2'b00, launch_len, 1'b0}) + DONE_OFFSET;
+  assign launch_follow_tau = $signed({2'b00, spaced_len, 1'b0}) + FOLLOW_OFFSET;
 
   // Find the words each lane needs
   always_comb begin

@@ -1,7 +1,9 @@
 // Best candidate select
 module rce_select
   import rce_pkg::*;
-(
+#(
+  parameter int DIAG_BITS = $clog2(BAND_WIDTH)
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -38,7 +40,7 @@ module rce_select
   output logic [1:0]            bs_kind,
   output logic [3:0]            bs_cand,
   output logic [7:0]            bs_score,
-  output logic [4:0]            bs_diag,
+  output logic [DIAG_BITS-1:0]  bs_diag,
   output logic signed [32:0]    bs_cs,
   output logic [7:0]            bs_vlo,
   output logic [7:0]            bs_vhi
@@ -56,7 +58,7 @@ module rce_select
   logic [DEPTH-1:0][1:0]            entry_kind;
   logic [DEPTH-1:0][3:0]            entry_cand;
   logic [DEPTH-1:0][7:0]            entry_score;
-  logic [DEPTH-1:0][4:0]            entry_diag;
+  logic [DEPTH-1:0][DIAG_BITS-1:0]  entry_diag;
 
   logic [1:0] head;
   logic [1:0] collect;
@@ -70,7 +72,9 @@ module rce_select
   // lane results
   logic [CANDIDATES-1:0]      got;
   logic [CANDIDATES-1:0][7:0] lane_score;
-  logic [CANDIDATES-1:0][4:0] lane_diag;
+  logic [CANDIDATES-1:0][DIAG_BITS-1:0] lane_diag;
+  logic [CANDIDATES-1:0][7:0] result_score;
+  logic [CANDIDATES-1:0][DIAG_BITS-1:0] result_diag;
   logic [CANDIDATES-1:0]      arrived;
 
   // scan
@@ -80,7 +84,7 @@ module rce_select
   logic [CANDIDATES-1:0] scan_mask;
   logic [7:0]            best_score;
   logic [3:0]            best_cand;
-  logic [4:0]            best_diag;
+  logic [DIAG_BITS-1:0]  best_diag;
   logic                  scan_start;
   logic                  scan_take;
   logic                  scan_last;
@@ -134,19 +138,27 @@ module rce_select
     end
   end
 
-  // Capture each lane's result as it arrives
+  // Capture the lane results
+  // All lanes load when any result arrives. A tile holds each lane's result
+  // until that lane reports again, so a reload keeps the values already
+  // taken, and a lane outside the mask is never scanned.
   for (genvar t = 0; t < 4; t++) begin : tile
     for (genvar m = 0; m < 4; m++) begin : lane
       assign arrived[4*t + m] = res_valid[t][m];
-
-      always_ff @(posedge clk) begin
-        if (res_valid[t][m]) begin
-          lane_score[4*t + m] <= res_score[t][8*m +: 8];
-          lane_diag[4*t + m] <= res_end[t][6*m +: 5];
-        end
-      end
+      assign result_score[4*t + m] = res_score[t][8*m +: 8];
+      assign result_diag[4*t + m] = res_end[t][6*m +: DIAG_BITS];
     end
   end
+
+  rce_dispatch_bank #(
+    .WIDTH (CANDIDATES * (8 + DIAG_BITS))
+  ) u_results (
+    .clk         (clk),
+    .enable      (|arrived),
+    .test_enable (scan_en),
+    .d           ({result_score, result_diag}),
+    .q           ({lane_score, lane_diag})
+  );
 
   // Start the scan once every candidate of the mask has reported
   // pending counts the entries from collect up to tail.
@@ -165,8 +177,9 @@ module rce_select
   end
 
   // Scan the lanes in order, keeping the first smallest score
-  // The next segment's results come at least 62 cycles later, so the
-  // captured values hold through the 17 cycles of the scan.
+  // The next segment's results come at least 2L + B cycles later, with L
+  // that segment's length. No scored segment is shorter than the 15-base
+  // k-mer, so the captured values hold through the 17 cycles of the scan.
   assign scan_take = scan_mask[scan_index] & (scan_first | (lane_score[scan_index] < best_score));
   assign scan_last = scanning & (scan_index == 4'd15);
 
@@ -238,7 +251,7 @@ module rce_select
   end
 
   rce_dispatch_bank #(
-    .WIDTH (6 + 7 + 2 + 2 + 2 + 4 + 8 + 5 + 33 + 8 + 8)
+    .WIDTH (6 + 7 + 2 + 2 + 2 + 4 + 8 + DIAG_BITS + 33 + 8 + 8)
   ) u_best (
     .clk         (clk),
     .enable      (leave),

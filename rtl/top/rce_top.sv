@@ -50,6 +50,7 @@ module rce_top
   localparam int GROUPS = 2;
   localparam int TOP_CHAINS = TOP_CORE_CHAINS + TOP_FABRIC_CHAINS;
   localparam int TILE_CHAIN_BITS = TILES * TILE_SCAN_CHAINS;
+  localparam int DIAG_BITS = $clog2(BAND_WIDTH);
 
   // resets
   logic core_rst_async_n;
@@ -175,7 +176,7 @@ module rce_top
   logic [GROUPS-1:0][1:0]            bs_kind;
   logic [GROUPS-1:0][3:0]            bs_cand;
   logic [GROUPS-1:0][7:0]            bs_score;
-  logic [GROUPS-1:0][4:0]            bs_diag;
+  logic [GROUPS-1:0][DIAG_BITS-1:0]  bs_diag;
   logic [GROUPS-1:0][32:0]           bs_cs;
   logic [GROUPS-1:0][7:0]            bs_vlo;
   logic [GROUPS-1:0][7:0]            bs_vhi;
