@@ -8,7 +8,9 @@ set notch_width_share 0.25
 set notch_height 20.0
 set core_margin 0.54
 set target_utilization 0.58
-set growth_reserve 0.08
+# Placement repair took 2% of the netlist's area in the first tile run, ahead
+# of the 8% that the plan keeps for the clock tree and later repair.
+set growth_reserve 0.10
 set width_grid 0.216
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25

@@ -77,9 +77,10 @@ proc make_floorplan {width} {
 
 # Size the width
 # Utilization is the cell area with taps over the L-shaped area,
-# 80 W - (W/4) x 20 = 75 W um2. The routed tile aims at 58% with 8% more
-# cells for the clock tree and repair, so W = 1.08 (cells + taps) / (0.58 x
-# 75 um), rounded up so that W/4 falls on the site grid. The taps follow the
+# 80 W - (W/4) x 20 = 75 W um2. The routed tile aims at 58% with a reserve
+# of cells for placement repair, the clock tree and later repair, so
+# W = (1 + reserve) (cells + taps) / (0.58 x 75 um), rounded up so that W/4
+# falls on the site grid. The taps follow the
 # width, so the floorplan is made again until the width stands.
 set shape_height [expr {$die_height - $notch_width_share * $notch_height}]
 set tap_area 0.0

@@ -2,7 +2,7 @@
 package rce_pkg;
 
   // sizing
-  localparam int BAND_WIDTH = 32;
+  localparam int BAND_WIDTH = 36;
   localparam int TB_WIDTH = 16;
   localparam int SEG_MAX = 108;
   localparam int KMER = 15;
