@@ -189,3 +189,14 @@ ci-slvt: $(TILE)/5_place.odb $(if $(TOP_DEF),$(TILE_LEF))
 
 ci-selftest: $(TILE)/5_place.odb
 	BUILD=$(BUILD) TOP_DEF=$(TOP_DEF) TOP_TILE_LEF=$(TILE_LEF) bash checks/selftest.sh
+
+# Pictures of the placed levels, and the small copies that the documents show
+.PHONY: image-tile images
+image-tile: $(TILE)/5_place.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/5_place.def TECH_LEF=$(TECH_LEF) LEFS='$(call cell_lefs,$(TILE_VT))' \
+	  IMAGE=$(TILE)/reports/5_place.png openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+
+images: image-tile image-top
+	mkdir -p doc/images
+	convert $(TILE)/reports/5_place.png -resize 400x -colors 64 doc/images/rce_tile_place.png
+	convert $(TOP_BUILD)/reports/5_place.png -resize 600x -colors 64 doc/images/rce_top_place.png

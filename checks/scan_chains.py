@@ -12,9 +12,24 @@ from layout_text import ParseError, masters_of, plain_name, read_design, read_li
 from verdict import Verdict, run
 
 # Chain limits
+# The chain counts are the RTL package's, which sets the scan ports.
 MAX_CHAIN = 400
-CHAINS = {"rce_tile": 12, "rce_top": 118}
-TILE_CHAINS = 12
+
+
+def package_constants():
+    package = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "top", "rce_pkg.sv")
+    with open(package) as text:
+        found = dict(re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", text.read()))
+    names = ("TILES", "TILE_SCAN_CHAINS", "TOP_CORE_CHAINS", "TOP_FABRIC_CHAINS")
+    if any(name not in found for name in names):
+        sys.exit(f"scan_chains: {package} lacks one of {', '.join(names)}")
+    return {name: int(found[name]) for name in names}
+
+
+PACKAGE = package_constants()
+TILE_CHAINS = PACKAGE["TILE_SCAN_CHAINS"]
+CHAINS = {"rce_tile": TILE_CHAINS,
+          "rce_top": PACKAGE["TILES"] * TILE_CHAINS + PACKAGE["TOP_CORE_CHAINS"] + PACKAGE["TOP_FABRIC_CHAINS"]}
 
 # The first stage of rce_sync is chain[0] and that of rce_reset_sync is
 # stage[0]; both sit under instances named for what they synchronize.

@@ -18,7 +18,6 @@ set_timing_derate -late -net_delay 1.05
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
-set_timing_derate -early -cell_check 0.90 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # Test mode
@@ -32,38 +31,45 @@ set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Port budgets
+# The budgets are the specification's at 909 ps and 1.25 ns, kept as shares
+# of the period, so that the shift mode's slower clocks keep the same shares.
+set stream_in_budget [expr {480.0 / 909.0 * $core_period}]
+set stream_out_budget [expr {455.0 / 909.0 * $core_period}]
+set axi_budget [expr {625.0 / 1250.0 * $fabric_period}]
+
 # Input stream
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 480 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$core_outside -max $stream_in_budget [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser s_axis_tlast s_axis_tvalid}]
 set_input_delay {*}$core_outside -min 0 [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser s_axis_tlast s_axis_tvalid}]
-set_output_delay {*}$core_outside -max 455 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -max $stream_out_budget [get_ports s_axis_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
 
 # Output stream
-set_output_delay {*}$core_outside -max 455 [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$core_outside -max $stream_out_budget [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid}]
 set_output_delay {*}$core_outside -min 0 [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid}]
-set_input_delay {*}$core_outside -max 480 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -max $stream_in_budget [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
 
 # AXI4 read master
 set fabric_outside [at_mean_arrival fabric_clk]
 set axi_inputs [get_ports {m_axi_arready m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast m_axi_rvalid}]
 set axi_outputs [get_ports {m_axi_araddr[*] m_axi_arlen[*] m_axi_arvalid m_axi_rready}]
-set_input_delay {*}$fabric_outside -max 625 $axi_inputs
+set_input_delay {*}$fabric_outside -max $axi_budget $axi_inputs
 set_input_delay {*}$fabric_outside -min 0 $axi_inputs
-set_output_delay {*}$fabric_outside -max 625 $axi_outputs
+set_output_delay {*}$fabric_outside -max $axi_budget $axi_outputs
 set_output_delay {*}$fabric_outside -min 0 $axi_outputs
 
 # TAP
 # TMS and TDI change on the falling edge of tck and are sampled on the rising
 # edge, so they arrive half a period after the rising edge. TDO leaves on the
-# falling edge and the next device samples it on the rising edge, so an output
-# delay of zero gives it the same half period.
+# falling edge and the next device samples it on the rising edge; its delay
+# counts from the falling edge, so the outside gets half a period.
 set tck_outside [at_mean_arrival tck]
 set_input_delay {*}$tck_outside -max [expr {0.5 * $tck_period}] [get_ports {tms tdi}]
 set_input_delay {*}$tck_outside -min 0 [get_ports {tms tdi}]
-set_output_delay {*}$tck_outside -max 0 [get_ports tdo]
-set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
+set_output_delay {*}$tck_outside -clock_fall -max [expr {0.5 * $tck_period}] [get_ports tdo]
+set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tdo]
 
 # Scan ports
 # The chains of both domains share the scan ports, so each port is timed

@@ -152,9 +152,9 @@ ir-top: $(TOP_BUILD)/5_place.odb
 
 # Picture of the placed top
 image-top: $(TOP_BUILD)/5_place.odb
-	QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_BUILD)/5_place.def TECH_LEF=$(TOP_TECH_LEF) \
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_BUILD)/5_place.def TECH_LEF=$(TOP_TECH_LEF) \
 	  LEFS='$(call cell_lefs,$(TOP_VT)) $(TILE_LEF) $(SRAM_LEFS)' IMAGE=$(TOP_BUILD)/reports/5_place.png \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top_image.tcl
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
 
 clean-top:
 	rm -rf $(TOP_BUILD)

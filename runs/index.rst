@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow or the bench. Times are at SS for setup and
+at FF for hold, in ps, on core_clk unless a clock is named. Overflow and
+DRC are counts after global and detailed routing, which no run has reached
+yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - R001
+     - aeda142
+     - tile
+     - synthesis at widths 24, 32, 36
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,681 / 2,263 / 2,559 um2 of cells
+   * - R002
+     - aeda142
+     - tile, width 32
+     - placement
+     - +108.3
+     - 0
+     - -15.1 (no repair yet)
+     - n/a
+     - n/a
+     - 62.64 x 80 um, 54.2% used
+   * - R003
+     - 470aea0
+     - tile, width 36
+     - placement
+     - +95.3
+     - 0
+     - -15.1 (no repair yet)
+     - n/a
+     - n/a
+     - 72.144 x 80 um, 53.2% used
+   * - R004
+     - 470aea0
+     - top, width 36
+     - placement
+     - +51.2 (fabric_clk +261.0)
+     - 0
+     - -10.9 (no repair yet)
+     - n/a
+     - n/a
+     - 313.2 x 256.1 um, 18,230 um2 of top cells
+   * - R005
+     - 470aea0
+     - top bench
+     - 12 runs in the simulator, all passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - segment_cycles 126
