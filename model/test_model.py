@@ -149,10 +149,12 @@ def test_tie_order():
 
 
 def test_window_limits_and_bursts():
+    # worked at a band width of 32, so W = 71 for L = 40
     config = rm.Config(ref_length=1000, ref_base=0x1000)
-    assert rm.window_limits(-5, 40, config) == (5, 71)
-    assert rm.window_limits(980, 40, config) == (0, 20)
-    assert rm.window_limits(1000, 40, config)[0] >= rm.window_limits(1000, 40, config)[1]
+    assert rm.window_limits(-5, 40, config, band=32) == (5, 71)
+    assert rm.window_limits(980, 40, config, band=32) == (0, 20)
+    assert rm.window_limits(1000, 40, config, band=32) == (0, 0)
+    assert rm.window_limits(-5, 40, config) == (5, 40 + rm.BAND_WIDTH - 1)
     # bases 0..70 of the reference: bytes 0x1000..0x1011, two words
     assert rm.window_bursts(-5, 5, 71, config) == [(0x100, 2)]
     # a window that starts in the last word of a page is split after one beat
