@@ -259,7 +259,11 @@ module rce_encoder
       edit_beat <= '0;
     end else if ((state == EDITS) & pop) begin
       edit_slot <= edit_slot + 2'd1;
-      edit_beat[16*edit_slot +: 16] <= head_data[15:0];
+      case (edit_slot)
+        2'd0: edit_beat[15:0] <= head_data[15:0];
+        2'd1: edit_beat[31:16] <= head_data[15:0];
+        default: edit_beat[47:32] <= head_data[15:0];
+      endcase
     end
   end
 
