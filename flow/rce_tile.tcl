@@ -30,3 +30,22 @@ set pin_layer M6
 set place_density 0.62
 set routing_layers M2-M6
 set ideal_clock_slew 30
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed, because the
+# kit's default clock wire is nearly three times as resistive.
+set port_buffer BUFx2_ASAP7_75t_L
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_routing_layers M4-M6
+set clock_max_skew 20
+set hold_margin 10
+set setup_margin 0
+
+# Routing
+set routing_adjustment 0.25
+
+# Fill
+# Each threshold voltage needs its own fillers, because the placer fills a
+# gap beside an SLVT cell with SLVT fill.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

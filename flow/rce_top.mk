@@ -27,7 +27,7 @@ TOP_TIE_LOW := TIELOx1_ASAP7_75t_L L
 # Macros
 # The tile's views come from its own database, placed or routed, whichever is
 # the latest. The SRAMs have one typical view, used at every corner.
-TILE_DB ?= $(lastword $(wildcard $(TILE)/5_place.odb $(TILE)/6_route.odb $(TILE)/6_final.odb))
+TILE_DB ?= $(lastword $(wildcard $(TILE)/5_place.odb $(TILE)/7_route.odb $(TILE)/8_finish.odb))
 TILE_VIEW_CORNERS := ss tt ff
 corner_name_ss := SS
 corner_name_tt := TT

@@ -150,8 +150,10 @@ if {$view eq "lef"} {
       break
     }
   }
+  # The extraction reaches the timer only with -for_timing. Without it the
+  # model is written with no wires and the clock insertion delay is too short.
   if {$routed} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   } else {
     estimate_parasitics -placement
   }

@@ -3,7 +3,8 @@ design = "designs/rce_tile.json"
 
 [files]
 synth = "build/rce_tile/1_synth.v"
-def = "build/rce_tile/5_place.def"
+def = "build/rce_tile/8_finish.def"
+gds = "build/rce_tile/8_finish.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,33 @@
+# Fill and final views
+
+source flow/load.tcl
+
+# Fill every free site
+# Decap cells are left out, because they are placed after routing and can
+# come too close to its wires.
+filler_placement $filler_cells
+
+# Join the new cells to the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+# Write the layout and the netlist
+write_db $build/8_finish.odb
+write_def $build/8_finish.def
+write_verilog -remove_cells $filler_cells $build/8_finish.v
+
+# Extract and write the parasitics
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/8_finish.spef
+read_spef $build/8_finish.spef
+
+# Read the constraints behind the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set stage 8_finish
+source flow/stage_report.tcl
