@@ -18,3 +18,7 @@ TOOL_VERSIONS = $(shell $(SYNTH) --version; $(PNR) --version)
 
 # Equivalence of a layout netlist to the RTL, with its settings in the environment
 EQUIV_RUN = tools/equiv.sh
+
+# Simulation of a file list in four states, for the project's checks, which
+# fill in {top} and {files}
+SIM_CHECK = $(SIM) --threads $(THREADS) -nospecify --top {top} -f {files}
