@@ -132,7 +132,8 @@ TILE_STAGE_LOGS := $(foreach stage,2_floorplan 3_pdn 4_scan 5_1_global 5_2_stitc
 TILE_CHECK_LEFS := $(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,$(TILE_VT)))
 TOP_CHECK_LEFS := $(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,$(sort $(TILE_VT) $(TOP_VT))) $(TILE_LEF) $(SRAM_LEFS))
 CI_STEPS := ci-tile-function ci-top-function ci-place-tile ci-tile-logs ci-tile-equiv ci-tile-early ci-top-early \
-  ci-tile-floorplan ci-tile-scan $(if $(TOP_DEF),ci-top-floorplan ci-top-scan) ci-slvt ci-selftest
+  ci-tile-floorplan ci-tile-scan $(if $(TOP_DEF),ci-top-floorplan ci-top-scan ci-top-shift ci-xcheck-netlist) \
+  ci-tile-shift ci-xcheck-rtl ci-tile-clock $(if $(wildcard $(TOP_DIR)/reports/ir.txt),ci-ir-placements) ci-slvt ci-selftest
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -200,3 +201,55 @@ images: image-tile image-top
 	mkdir -p doc/images
 	convert $(TILE)/reports/5_place.png -resize 400x -colors 64 doc/images/rce_tile_place.png
 	convert $(TOP_BUILD)/reports/5_place.png -resize 600x -colors 64 doc/images/rce_top_place.png
+
+# Simulation and layout checks of the project's own
+# The tile's scan shift takes its final netlist once there is one. The flat
+# timing reads the sign-off's outputs of both levels.
+TILE_LAST = $(if $(wildcard $(TILE)/8_finish.def),$(TILE)/8_finish,$(TILE)/5_place)
+CHECK_MODELS := --model tb/sram/ICGx2_ASAP7_75t_L.sv $(foreach sram,$(SRAMS),--model tb/sram/$(sram).sv)
+SIGNOFF_TILE ?= $(BUILD)/signoff/rce_tile
+SIGNOFF_TOP ?= $(BUILD)/signoff/rce_top
+TOP_CTS_DB ?= $(TOP_DIR)/6_cts.odb
+FLAT_VT := $(sort $(TILE_VT) $(TOP_VT))
+TOP_MODES := func constraints/rce_top_func.sdc shift constraints/rce_top_shift.sdc mbist constraints/rce_top_mbist.sdc
+
+.PHONY: ci-tile-shift ci-top-shift ci-xcheck-rtl ci-xcheck-netlist ci-tile-clock check-top-clock check-flat-timing ci-ir-placements
+
+ci-tile-shift: $(TILE)/8_finish.odb
+	python3 checks/scan_shift.py --simulator '$(SIM_CHECK)' --level rce_tile --def $(TILE_LAST).def $(TILE_CHECK_LEFS) \
+	  --netlist $(TILE_LAST).v $(CHECK_MODELS) --work $(CI)/tile-shift
+
+ci-top-shift: $(TILE)/8_finish.odb $(TILE_LEF)
+	python3 checks/scan_shift.py --simulator '$(SIM_CHECK)' --level rce_top --def $(TOP_DEF) \
+	  --block rce_tile=$(TILE_LAST).def $(TOP_CHECK_LEFS) --netlist $(TOP_DIR)/5_place.v --netlist $(TILE_LAST).v \
+	  $(CHECK_MODELS) --work $(CI)/top-shift
+
+ci-xcheck-rtl:
+	python3 checks/xcheck_reset.py --simulator '$(SIM_CHECK)' --design designs/rce_top.json $(CHECK_MODELS) \
+	  --work $(CI)/xcheck-rtl
+
+ci-xcheck-netlist: $(TILE)/8_finish.odb
+	python3 checks/xcheck_reset.py --simulator '$(SIM_CHECK)' --netlist $(TOP_DIR)/5_place.v --netlist $(TILE_LAST).v \
+	  --source rtl/top/rce_pkg.sv $(CHECK_MODELS) --work $(CI)/xcheck-netlist
+
+ci-tile-clock: $(TILE)/8_finish.odb
+	DESIGN=rce_tile DB=$(TILE)/8_finish.odb SPEF=$(TILE)/8_finish.spef SDC=$(TILE_SDC) TECH_LEF=$(TECH_LEF) \
+	  CELL_LEFS='$(call cell_lefs,$(TILE_VT))' SS_LIBS='$(call corner_libs,SS,$(TILE_VT))' \
+	  FF_LIBS='$(call corner_libs,FF,$(TILE_VT))' PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) checks/clock_tree.tcl
+
+check-top-clock: $(TILE_LEF)
+	DESIGN=rce_top DB=$(TOP_CTS_DB) SDC=$(TOP_SDC) TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS='$(call cell_lefs,$(TOP_VT))' \
+	  MACRO_LEFS='$(TILE_LEF) $(SRAM_LEFS)' SS_LIBS='$(call top_libs,ss)' FF_LIBS='$(call top_libs,ff)' \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) checks/clock_tree.tcl
+
+check-flat-timing:
+	TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v TILE_NETLIST=$(SIGNOFF_TILE)/layout/final.v \
+	  TOP_SPEF_SS=$(SIGNOFF_TOP)/parasitics/SS.spef TOP_SPEF_FF=$(SIGNOFF_TOP)/parasitics/FF.spef \
+	  TILE_SPEF_SS=$(SIGNOFF_TILE)/parasitics/SS.spef TILE_SPEF_FF=$(SIGNOFF_TILE)/parasitics/FF.spef \
+	  SS_LIBS='$(call corner_libs,SS,$(FLAT_VT)) $(SRAM_LIBS)' FF_LIBS='$(call corner_libs,FF,$(FLAT_VT)) $(SRAM_LIBS)' \
+	  MODES='$(TOP_MODES)' $(PNR_RUN) checks/flat_timing.tcl
+
+ci-ir-placements: $(TILE)/8_finish.odb
+	TT_LIBS='$(call corner_libs,TT,$(TILE_VT))' python3 checks/ir_placements.py --top-report $(TOP_DIR)/reports/ir.txt \
+	  --top-def $(TOP_DEF) --work $(CI)/ir-placements $(if $(wildcard $(SIGNOFF_TILE)/report.json), \
+	  --tile-signoff $(SIGNOFF_TILE)/report.json,--tile-db $(TILE)/8_finish.odb --pnr '$(PNR_RUN)')

@@ -14,6 +14,17 @@ TILE_LOGS=${TILE_LOGS:-$BUILD/rce_tile/logs}
 TOP_DEF=${TOP_DEF:-$(ls $BUILD/rce_top/5_place.def $BUILD/top/5_place.def $BUILD/top/2_floorplan.def 2>/dev/null | head -n 1)}
 TOP_TILE_LEF=${TOP_TILE_LEF:-$(ls $BUILD/rce_top/views/rce_tile.lef $BUILD/top/views/rce_tile.lef 2>/dev/null | head -n 1)}
 RUN_FLOW=${RUN_FLOW:-1}
+TILE_NETLIST=${TILE_NETLIST:-$BUILD/rce_tile/5_place.v}
+TILE_PLACED_DB=${TILE_PLACED_DB:-$BUILD/rce_tile/5_place.odb}
+TILE_CTS_DB=${TILE_CTS_DB:-$BUILD/rce_tile/6_cts.odb}
+TOP_IR_REPORT=${TOP_IR_REPORT:-$BUILD/rce_top/reports/ir.txt}
+
+# Take a tool command from the tools' make include unless the environment gives it
+tool_command() {
+  make --no-print-directory -s -f tools/tools.mk -f <(printf 'show:\n\t@echo $(%s)\n' "$1") show THREADS=4 2>/dev/null
+}
+PNR_RUN=${PNR_RUN:-$(tool_command PNR_RUN)}
+SIM_CHECK=${SIM_CHECK:-$(tool_command SIM_CHECK)}
 
 rm -rf "$WORK"
 mkdir -p "$WORK"
@@ -23,6 +34,10 @@ CELL_LEFS=(--lef "$LEF_DIR/asap7_tech_1x_201209.lef" --lef "$LEF_DIR/asap7sc7p5t
 SRAM_LEFS=(--lef "$LEF_DIR/fakeram7_64x256.lef" --lef "$LEF_DIR/fakeram_256x64.lef" --lef "$LEF_DIR/fakeram7_256x32.lef")
 TOP_LEFS=("${CELL_LEFS[@]}" --lef "$LAYOUTS/rce_tile.lef" "${SRAM_LEFS[@]}")
 REAL_TOP_LEFS=("${CELL_LEFS[@]}" --lef "$TOP_TILE_LEF" "${SRAM_LEFS[@]}")
+LIB_DIR=$FLOW_HOME/platforms/asap7/lib/NLDM
+corner_libs() {
+  ls $LIB_DIR/asap7sc7p5t_*_{LVT,SLVT}_$1_nldm_*.lib* 2>/dev/null | grep -v FAKE | tr '\n' ' '
+}
 CHECKS=checks
 passed=0
 failed=0
@@ -184,6 +199,80 @@ EOF
   make --no-print-directory BUILD="$WORK/flow" TILE_SDC="$WORK/bad.sdc" place-tile > "$WORK/flow.log" 2>&1
   echo "      flow exit $?, logs in $WORK/flow/rce_tile/logs"
   expect FAIL "the logs report constraints that match nothing" logs_bad_flow "${LOGS[@]}" "$WORK"/flow/rce_tile/logs/*.log
+fi
+
+echo "== scan shift"
+if [ -z "$SIM_CHECK" ]; then
+  echo "      FAIL: no SIM_CHECK in tools/tools.mk or the environment, so the simulations cannot run"
+  failed=$((failed + 1))
+elif [ -f "$TILE_DEF" ] && [ -f "$TILE_NETLIST" ]; then
+  SHIFT=(python3 $CHECKS/scan_shift.py --simulator "$SIM_CHECK" --level rce_tile --def "$TILE_DEF" "${CELL_LEFS[@]}"
+         --model tb/sram/ICGx2_ASAP7_75t_L.sv)
+  expect PASS "" shift_real_tile "${SHIFT[@]}" --netlist "$TILE_NETLIST" --work "$WORK/shift_good"
+  fault swapped-si "$TILE_NETLIST" "$WORK/swapped_si.v"
+  expect FAIL "flops: scan_out[" shift_swapped_si "${SHIFT[@]}" --netlist "$WORK/swapped_si.v" \
+    --work "$WORK/shift_swapped"
+  expect FAIL "cannot run" shift_missing_netlist "${SHIFT[@]}" --netlist "$WORK/no_such.v" --work "$WORK/shift_missing"
+else
+  echo "      no $TILE_DEF with its netlist, so the shift is left out"
+fi
+
+echo "== unknown outputs after reset"
+if [ -n "$SIM_CHECK" ]; then
+  XCHECK=(python3 $CHECKS/xcheck_reset.py --simulator "$SIM_CHECK" --design designs/rce_top.json
+          --model tb/sram/ICGx2_ASAP7_75t_L.sv --model tb/sram/fakeram7_64x256.sv --model tb/sram/fakeram_256x64.sv
+          --model tb/sram/fakeram7_256x32.sv)
+  expect PASS "" xcheck_rtl "${XCHECK[@]}" --work "$WORK/xcheck_good"
+  # Drop the output stage's reset, so that its outputs start unknown
+  mkdir -p "$WORK/no_reset"
+  sed '0,/out_valid <= 1.b0;/{//d}' rtl/top/rce_encoder.sv > "$WORK/no_reset/rce_encoder.sv"
+  expect FAIL "is x at" xcheck_no_reset "${XCHECK[@]}" --replace "rtl/top/rce_encoder.sv=$WORK/no_reset/rce_encoder.sv" \
+    --work "$WORK/xcheck_no_reset"
+fi
+
+echo "== clock tree"
+if [ -z "$PNR_RUN" ]; then
+  echo "      no layout tool command, so the clock tree is left out"
+elif [ -f "$TILE_CTS_DB" ] && [ -f "$TILE_PLACED_DB" ]; then
+  CLOCK_ENV=(DESIGN=rce_tile SDC=constraints/rce_tile_func.sdc TECH_LEF=$LEF_DIR/asap7_tech_1x_201209.lef
+             "CELL_LEFS=$LEF_DIR/asap7sc7p5t_28_L_1x_220121a.lef $LEF_DIR/asap7sc7p5t_28_SL_1x_220121a.lef"
+             "SS_LIBS=$(corner_libs SS)" "FF_LIBS=$(corner_libs FF)" PLATFORM_DIR=$FLOW_HOME/platforms/asap7)
+  expect PASS "" clock_tile env "${CLOCK_ENV[@]}" DB="$TILE_CTS_DB" $PNR_RUN $CHECKS/clock_tree.tcl
+  expect FAIL "core_clk has no tree" clock_tile_placed env "${CLOCK_ENV[@]}" DB="$TILE_PLACED_DB" $PNR_RUN $CHECKS/clock_tree.tcl
+else
+  echo "      no $TILE_CTS_DB, so the clock tree is left out"
+fi
+
+echo "== flat timing"
+if [ -n "$PNR_RUN" ]; then
+  expect FAIL "cannot run: no file" flat_missing_netlist env TOP_NETLIST="$WORK/no_such.v" TILE_NETLIST="$WORK/no_such.v" \
+    SS_LIBS= FF_LIBS= MODES="func constraints/rce_top_func.sdc" $PNR_RUN $CHECKS/flat_timing.tcl
+fi
+
+echo "== IR drop at the tile placements"
+IR=(python3 $CHECKS/ir_placements.py)
+{
+  for rail in VDD VSS; do
+    echo "$rail: worst drop 6.00 mV (0.86% of 700 mV), budget 13.30 mV: met"
+    for tile in 0 1 2 3 4 5 6 7; do
+      echo "  u_tile$tile: 4.0$tile mV at its pins, 2 $rail bumps over it"
+    done
+  done
+} > "$WORK/ir.txt"
+printf '{"verdict": "PASS", "figures": {"ir_drop_pct": 0.45, "ir_drop_mv": 3.15}, "checks": {}}\n' > "$WORK/tile_report.json"
+expect PASS "" ir_small "${IR[@]}" --top-report "$WORK/ir.txt" --tile-signoff "$WORK/tile_report.json"
+sed 's/u_tile5: 4.05 mV at its pins, 2 VSS/u_tile5: 14.05 mV at its pins, 2 VSS/' "$WORK/ir.txt" > "$WORK/ir_high.txt"
+expect FAIL "u_tile5 VSS: 21.50 mV at 1.25 times peak power is 3.07% of 700 mV, over 3.0%" ir_high \
+  "${IR[@]}" --top-report "$WORK/ir_high.txt" --tile-signoff "$WORK/tile_report.json"
+grep -v "u_tile7: 4.07 mV at its pins, 2 VDD" "$WORK/ir.txt" > "$WORK/ir_short.txt"
+expect FAIL "gives no VDD drop for u_tile7" ir_missing_tile "${IR[@]}" --top-report "$WORK/ir_short.txt" \
+  --tile-signoff "$WORK/tile_report.json"
+printf '{"verdict": "FAIL", "figures": {}, "checks": {}}\n' > "$WORK/tile_report_no_ir.json"
+expect FAIL "has no figure ir_drop_pct" ir_no_tile_figure "${IR[@]}" --top-report "$WORK/ir.txt" \
+  --tile-signoff "$WORK/tile_report_no_ir.json"
+if [ -n "$PNR_RUN" ] && [ -f "$TOP_IR_REPORT" ] && [ -f "$TILE_PLACED_DB" ]; then
+  expect PASS "" ir_real env "TT_LIBS=$(corner_libs TT)" "${IR[@]}" --top-report "$TOP_IR_REPORT" \
+    --tile-db "$TILE_PLACED_DB" --pnr "$PNR_RUN" --work "$WORK/ir_real"
 fi
 
 echo "$passed passed, $failed failed"

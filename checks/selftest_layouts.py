@@ -6,6 +6,10 @@ import os
 import re
 import sys
 
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_chains import PACKAGE
+
 DBU = 1000
 ROW = 270
 SITE = 54
@@ -18,8 +22,8 @@ CHANNEL = 8000
 SPINE_H = 60000
 TILE_CHAINS = 12
 FLOPS_PER_TILE_CHAIN = 3
-TOP_CORE_CHAINS = 20
-TOP_FABRIC_CHAINS = 2
+TOP_CORE_CHAINS = PACKAGE["TOP_CORE_CHAINS"]
+TOP_FABRIC_CHAINS = PACKAGE["TOP_FABRIC_CHAINS"]
 FLOP = "SDFHx1_ASAP7_75t_L"
 FLOP_W = 1350
 TAP = "TAPCELL_ASAP7_75t_L"
@@ -397,12 +401,28 @@ def chain_mutate(kind, text):
     raise SystemExit(f"unknown fault {kind}")
 
 
+def netlist_mutate(kind, text):
+    """Faults of a Verilog netlist"""
+    if kind == "swapped-si":
+        # Swap the scan inputs of the first flop and of the middle one in
+        # the file that are not fed straight from a scan_in port
+        found = [match for match in re.finditer(r"\.SI\(([^()]+)\)", text) if not match.group(1).startswith("scan_in")]
+        if len(found) < 2:
+            raise SystemExit("fewer than two scan inputs to swap")
+        first, second = found[0], found[len(found) // 2]
+        flops = [re.findall(r"^\s*\w+\s+(\S+)\s*\(", text[:match.start()], re.M)[-1] for match in (first, second)]
+        text = (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] + first.group(1) +
+                text[second.end(1):])
+        return text, f"swapped the SI nets {first.group(1)} and {second.group(1)} of {flops[0]} and {flops[1]}"
+    raise SystemExit(f"unknown fault {kind}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the self-test's layouts and faulty copies of a DEF.")
     commands = parser.add_subparsers(dest="command", required=True)
     generate = commands.add_parser("generate", help="write a small tile and top with their tile LEF")
     generate.add_argument("folder")
-    fault = commands.add_parser("fault", help="write a copy of a DEF with one fault")
+    fault = commands.add_parser("fault", help="write a copy of a DEF or netlist with one fault")
     fault.add_argument("kind")
     fault.add_argument("source")
     fault.add_argument("target")
@@ -422,6 +442,8 @@ def main():
         text = handle.read()
     if args.kind in ("long-chain", "swapped-outputs", "two-clocks", "sync-end", "slvt"):
         text, what = chain_mutate(args.kind, text)
+    elif args.kind == "swapped-si":
+        text, what = netlist_mutate(args.kind, text)
     else:
         text, what = mutate(args.kind, text)
     with open(args.target, "w") as handle:
