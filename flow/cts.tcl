@@ -17,7 +17,9 @@ foreach port [all_inputs -no_clocks] {
     }
   }
   if {$gates > 0} {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${name}_buffer -net_name ${name}_buffered
+    # Bus brackets in a new instance name break the parasitics' name mapping
+    set plain [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${plain}_buffer -net_name ${plain}_buffered
     puts "Port $name: buffered in front of $gates gates"
   }
 }

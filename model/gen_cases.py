@@ -511,6 +511,14 @@ candidates). Error responses are set on bucket words and on window words.
     for cs in picks[:3]:
         case.errors.add((REF_MAIN + (cs + 40) // 4) >> 4)
 
+    # windows that start far before base 0, so that only their last bases are
+    # valid, aligned under the largest threshold
+    case.configure(band_offset=125, threshold=255, ref_length=ref_length, index_base=INDEX_MAIN, ref_base=REF_MAIN)
+    for start in (0, 2):
+        bases, positions = case.sample(reference, start, 108, 0)
+        case.index_read(case.send_read(bases), positions, others=lambda p: p + case.rng.randrange(1, 6))
+    case.configure(ref_length=ref_length, index_base=INDEX_MAIN, ref_base=REF_MAIN)
+
     # the last read ends exactly at ref_length
     bases, positions = case.sample(reference, ref_length - 90, 90, 0)
     case.index_read(case.send_read(bases), positions)
