@@ -253,3 +253,16 @@ ci-ir-placements: $(TILE)/8_finish.odb
 	TT_LIBS='$(call corner_libs,TT,$(TILE_VT))' python3 checks/ir_placements.py --top-report $(TOP_DIR)/reports/ir.txt \
 	  --top-def $(TOP_DEF) --work $(CI)/ir-placements $(if $(wildcard $(SIGNOFF_TILE)/report.json), \
 	  --tile-signoff $(SIGNOFF_TILE)/report.json,--tile-db $(TILE)/8_finish.odb --pnr '$(PNR_RUN)')
+
+# Full sign-off
+# Rebuilds both levels to GDS from the sources, runs the sign-off command on
+# the tile, then on the top, and then the project's own checks that need the
+# routed levels. Each level's run records its figures in runs/signoff.csv.
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top check-flat-timing check-top-clock ci-tile-shift ci-top-shift ci-xcheck-rtl ci-ir-placements
+
+signoff-tile: tile
+	signoff run signoff/rce_tile.toml -j $(THREADS) --out $(SIGNOFF_TILE)
+
+signoff-top: top
+	signoff run signoff/rce_top.toml -j $(THREADS) --out $(SIGNOFF_TOP)

@@ -69,3 +69,13 @@ yet.
      - n/a
      - n/a
      - segment_cycles 126
+   * - R006
+     - 2578213
+     - tile, width 36
+     - routed, GDS, full sign-off: SIGNOFF PASS
+     - +174.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 5,771.5 um2 die, 2,900 um2 of cells
