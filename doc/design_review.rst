@@ -78,28 +78,31 @@ folder under ``tests/cases`` or the layout run that covers it.
      - Checkerboard bumps put VDD and VSS pads over one M9 strap
      - high
      - Bumps alternate by column
-     - Top power grid script; routing and LVS of the top (not run yet)
+     - Top power grid script (run R004); the top's routing and LVS checks
+       have not run yet
    * - DR-9
      - The top's IR share was exceeded at the tiles with the fewest bumps
        and at four packed 256x32 SRAMs
      - high
      - Shares of 0.5% tile and 1.9% top; straps sized for the sparsest
        tile; SRAMs spread so that no bump column pair feeds more than two
-     - Sign-off IR at both levels and the per-placement IR script (not run
-       yet)
+     - Tile sign-off IR of 0.137% (run R006); the top's own IR estimate of
+       0.95% and the per-placement script, 0.91% at worst (run R004); the
+       top's sign-off IR has not run yet
    * - DR-10
      - Tile width sized before scan, taps and the clock tree gave 66 to 76%
        utilization on the routed tile
      - medium
      - Utilization defined on the routed tile; width sized from the
        scan-swapped netlist with taps plus 8%
-     - Tile floorplan script prints the derivation; utilization script on
-       the routed tile (not run yet)
+     - Tile floorplan script prints the derivation; the project's
+       utilization check on the routed tile, 54.1% (run R006)
    * - DR-11
      - The cell budget used light-load SLVT flop figures
      - low
      - Budget with LVT scan flop figures; flops stay out of SLVT
-     - Placed timing of the tile at SS (``runs/``)
+     - Placed tile at SS, +95.3 ps (run R003); signed-off tile, +174.5 ps
+       (run R006)
    * - R2-1
      - After a fabric reset alone, the memory still returns the rest of the
        first set of reads, and fetch takes them for the answers to the

@@ -97,7 +97,9 @@ index reads need no slot, so a segment does not hold one through the index
 round trip. Segments are assigned in input order. The interval then follows the mean of ``2L + B`` over the
 segments: with 108-base segments the groups alternate with starts 124
 cycles apart, and at another band width the interval is ``(216 + B)/2``
-cycles.
+cycles. The band width is 36, the value of the accepted range whose tile
+comes nearest the planned size (run R001), so a candidate takes 252 cycles
+and a segment 126.
 
 The read cut keeps segments long. While more than 216 bases remain, the
 input unit cuts 108 bases. It splits a remainder of 109 to 216 bases into
@@ -276,15 +278,21 @@ A tile is 80 um tall, two bump pitches. Utilization is the standard-cell
 area with taps (fill and decap excluded) over the L-shaped core of the
 routed tile, ``80 W - (W/4) x 20 = 75 W`` um2, and its target is 58%. The
 width ``W`` follows from the scan-swapped netlist with taps plus a reserve
-of about 8% for the clock tree and repair, and is corrected after the first
-routed tile. The notch (N) is ``W/4`` by 20 um at the tile's spine-side
+for repair and the clock tree, and is corrected after the first routed
+tile. Placement repair took about 2% in the first placed tile, so the
+reserve is 10%, which leaves the planned 8% for the clock tree and later
+repair. At a band width of 36 this gives ``W`` = 72.144 um (run R003), not
+the 110 um first estimated, because the tile has about 18,000 cells, not
+28,000. The notch (N) is ``W/4`` by 20 um at the tile's spine-side
 west corner. It holds the top's dispatch stage for that tile, and all tile
 pins lie on the remaining ``3W/4`` of the spine edge. The south row is the
 north row mirrored about the x axis.
 
-Channels between tiles are 8 um (10 um at most). The spine is 60 um tall,
-the 46.8 um SRAM plus a pin-access channel, so the die is about
-``4W + 24`` by 220 um. SRAMs are spread along the spine in data-flow order
+Channels between tiles are 8.2 um (10 um at most). The spine was planned
+60 um tall, the 46.8 um SRAM plus a pin-access channel, for a top of about
+18,000 cells. The floorplan script sizes it from the netlist at 65% row
+use, and the top's 88,000 cells need 96.1 um, so the die is 313.2 by
+256.1 um (run R004). SRAMs are spread along the spine in data-flow order
 so that no 80 um bump column pair feeds more than two of them: the pending
 SRAM in the west, one reference SRAM on each side of the centre, and each
 traceback pair beside its lane. SRAMs stay R0 or MY, with their pins facing
