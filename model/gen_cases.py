@@ -448,6 +448,16 @@ other with no read between them.
                    index_base=INDEX_MAIN, ref_base=REF_MAIN)
     aligned_reads(main, 3)
 
+    # a long read, then four packets at once, so that the last of them must
+    # wait for the slot that the long read's segments still hold
+    case.configure(window=6, band_offset=14, threshold=35, ref_length=65536,
+                   index_base=INDEX_MAIN, ref_base=REF_MAIN)
+    aligned_reads(main, 1, length=400)
+    for threshold in (3, 4, 50, 6):
+        case.configure(window=9, band_offset=18, threshold=threshold, ref_length=65536,
+                       index_base=INDEX_MAIN, ref_base=REF_MAIN)
+    aligned_reads(main, 2)
+
     for window in (2, 3, 9, 11, 4):
         case.configure(window=window, band_offset=12, threshold=25, ref_length=65536,
                        index_base=INDEX_MAIN, ref_base=REF_MAIN)
