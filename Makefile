@@ -169,7 +169,7 @@ ci-tile-equiv: $(TILE)/5_place.odb
 ci-tile-early: $(TILE)/5_place.odb
 	signoff run signoff/rce_tile.toml -j $(THREADS) --early $(TILE)/5_place.def --out $(CI)/tile-early
 
-ci-top-early: $(TOP_DIR)/1_synth.v $(TILE_LEF)
+ci-top-early: $(TOP_DIR)/1_synth.v tile-views
 	signoff run signoff/rce_top.toml -j $(THREADS) --early $(or $(TOP_DEF),$(TOP_DIR)/1_synth.v) --out $(CI)/top-early
 
 # The project's own checks
