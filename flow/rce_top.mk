@@ -95,7 +95,7 @@ endef
 TOP_VIEW_FILES := $(TILE_LEF) $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_lib,$(corner)))
 
 .PHONY: top synth-top floorplan-top pdn-top scan-top place-top check-top image-top ir-top clean-top
-top: place-top
+top: place-top finish-top
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 pdn-top: $(TOP_BUILD)/3_pdn.odb
@@ -155,6 +155,64 @@ image-top: $(TOP_BUILD)/5_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_BUILD)/5_place.def TECH_LEF=$(TOP_TECH_LEF) \
 	  LEFS='$(call cell_lefs,$(TOP_VT)) $(TILE_LEF) $(SRAM_LEFS)' IMAGE=$(TOP_BUILD)/reports/5_place.png \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+
+# Back end
+# The stages after placement keep the tiles aside whenever they legalize or
+# fill, as placement does.
+TOP_STAGE_REPORT := flow/top_stage_report.tcl
+TOP_HOOKS := tools/layout_hooks.tcl
+TOP_PNR_ENV += LAYOUT_HOOKS=$(TOP_HOOKS)
+TOP_MACRO_LEFS := $(TILE_LEF) $(SRAM_LEFS)
+TOP_GDS_CELLS = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The tile's layout is read as its own flow last wrote it, and not made here.
+TILE_GDS := $(TILE)/8_finish.gds
+# The kit's SRAMs have no layout, only LEF and Liberty, so they stay empty
+# cells in the GDS: black boxes of their LEF's size.
+TOP_GDS_EMPTY := fakeram.*
+
+.PHONY: cts-top route-top finish-top check-top-final
+cts-top: $(TOP_BUILD)/6_cts.odb
+route-top: $(TOP_BUILD)/7_route.odb
+finish-top: $(TOP_BUILD)/8_finish.gds check-top-final
+
+$(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_place.odb FORCE
+	$(call stamp,$< flow/top_cts.tcl $(TOP_STAGE_REPORT) $(TOP_HOOKS) $(TOP_FLOW),$(TOP_SETTINGS))
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
+	$(call top_stage,flow/top_cts.tcl,$(TOP_BUILD)/5_place.odb,6_cts)
+
+$(TOP_BUILD)/7_route.stamp: $(TOP_BUILD)/6_cts.odb FORCE
+	$(call stamp,$< flow/top_route.tcl flow/congestion_map.py $(TOP_STAGE_REPORT) $(TOP_HOOKS) $(TOP_FLOW),$(TOP_SETTINGS))
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
+	$(call top_stage,flow/top_route.tcl,$(TOP_BUILD)/6_cts.odb,7_route)
+
+$(TOP_BUILD)/8_finish.stamp: $(TOP_BUILD)/7_route.odb FORCE
+	$(call stamp,$< flow/top_finish.tcl $(TOP_STAGE_REPORT) $(TOP_HOOKS) $(TOP_FLOW),$(TOP_SETTINGS))
+
+$(TOP_BUILD)/8_finish.odb: $(TOP_BUILD)/8_finish.stamp
+	$(call top_stage,flow/top_finish.tcl,$(TOP_BUILD)/7_route.odb,8_finish)
+
+$(TOP_BUILD)/8_finish.def $(TOP_BUILD)/8_finish.v $(TOP_BUILD)/8_finish.spef: $(TOP_BUILD)/8_finish.odb
+
+# Stream the final DEF with the cells' and the tile's layouts
+# The technology file names its LEFs relative to the DEF's folder, or KLayout
+# drops the vias with no more than a warning.
+$(TOP_BUILD)/8_finish_gds.stamp: $(TOP_BUILD)/8_finish.odb FORCE
+	$(call stamp,$(TOP_BUILD)/8_finish.def flow/top_gds.py $(wildcard $(TILE_GDS)) $(TOP_GDS_CELLS) $(TOP_TECH_LEF) $(TOP_MACRO_LEFS),$(TOP_GDS_EMPTY))
+
+$(TOP_BUILD)/8_finish.gds: $(TOP_BUILD)/8_finish_gds.stamp
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_TECH_LEF) $(call cell_lefs,$(TOP_VT)) $(TOP_MACRO_LEFS) \
+	  --reference-dir $(TOP_BUILD)
+	klayout -zz -rd tech=$(TOP_BUILD)/klayout.lyt -rd def_file=$(TOP_BUILD)/8_finish.def \
+	  -rd gds='$(TOP_GDS_CELLS) $(wildcard $(TILE_GDS))' -rd empty='$(TOP_GDS_EMPTY)' -rd out=$@ \
+	  -r flow/top_gds.py 2>&1 | tee $(TOP_BUILD)/logs/8_finish_gds.log
+
+# Outline check on the final DEF
+check-top-final: $(TOP_BUILD)/8_finish.odb
+	python3 flow/top_check_outline.py $(foreach lef,$(TOP_MACRO_LEFS) $(call cell_lefs,$(TOP_VT)),--lef $(lef)) \
+	  --def $(TOP_BUILD)/8_finish.def
 
 clean-top:
 	rm -rf $(TOP_BUILD)

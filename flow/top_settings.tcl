@@ -67,3 +67,31 @@ set max_chain 400
 # A synchronizer's first stage never ends a chain. Synchronizer instances
 # end in "sync", and their register is "chain".
 set sync_first_pattern {sync\.chain\[0\]}
+
+# Clock tree
+# Clock wires are priced on M5, because the kit's default clock wire is
+# nearly three times as resistive. The tree balances each tile's clock pin
+# against the insertion delay that the tile's timing view gives for it.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_routing_layers M4-M7
+set clock_max_skew 30
+# Buffers of the upper levels stand up to 100 um apart, which takes a level
+# off the core tree and about 40 ps off its insertion delay.
+set clock_buffer_distance 100
+set clock_ports {core_clk fabric_clk tck}
+set port_buffer BUFx4_ASAP7_75t_L
+set sram_pattern {fakeram*}
+set sram_clock_pin clk
+# Routing takes some picoseconds off the paths that the repair closes.
+set setup_margin 10
+set hold_margin 3
+
+# Routing
+set routing_adjustment 0.25
+set route_repair_rounds 3
+
+# Fill
+# Each threshold voltage needs its own fillers, because the placer fills a
+# gap beside an SLVT cell with SLVT fill.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,179 @@
+# Top clock tree and repair
+
+source flow/top_load.tcl
+source flow/top_notch.tcl
+source $::env(LAYOUT_HOOKS)
+
+set block [ord::get_db_block]
+
+# Return the port at the root of a clock net, through buffers and gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+        if {[[$iterm getMTerm] getName] in {A CLK}} {
+          break
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Put a buffer at every port that meets logic
+# Placement left some ports wired straight to gates or to a tile's pin. Each
+# such port gets a buffer of its own, which drives or is driven by nothing
+# else. The clock ports are left to the tree.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$name]
+  set port_net [odb::dbNet_create $block port_net_$name]
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "ports given a buffer: $port_buffers"
+set tiles [tiles_aside $block]
+detailed_placement
+tiles_back $tiles
+
+# Price clock wires on the tree's own layers
+set_routing_layers -clock $clock_routing_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the SRAMs off the clock
+# The tree builder puts macros on a tree of their own, which clocks the SRAMs
+# well ahead of the registers that they talk to and costs hold buffers. Their
+# clock pins are joined to the register tree once it stands.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![string match $sram_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm $sram_clock_pin]
+  set net [$iterm getNet]
+  lappend srams $iterm [clock_root $net]
+  $iterm disconnect
+}
+puts "SRAMs taken off the clock: [expr {[llength $srams] / 2}]"
+
+# Build the trees
+# The tiles stay in place, so that the tree reaches their clock pins where
+# they are. The skew limit keeps the builder from trading skew for slack,
+# because the port budgets count from the registers' mean clock arrival.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -distance_between_buffers $clock_buffer_distance {*}[hook_tree_options $clock_max_skew]
+
+# Hang each SRAM on the nearest leaf of its clock's register tree
+# A leaf net is one that a tree buffer drives and that reaches flip-flop
+# clock pins.
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(S?DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || $registers == 0 || [[[$driver getInst] getMaster] getName] ne $clock_buffer} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  lappend leaves [list $net $x $y [clock_root $net]]
+}
+foreach {iterm root} $srams {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y leaf_root
+    if {$leaf_root ne $root} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the $root tree for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "SRAM %s: clock from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+    [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+
+# Read the constraints again behind the tree
+# With ::clock_tree_built set, the SDC counts the port delays from the
+# registers' mean clock arrival.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+# Repair limits, then setup and hold at both corners
+# The scan ports are timed against both clocks, and a few of their paths into
+# the other domain cannot meet the crossing bound. The repair closes the
+# other ends all the same.
+hook_repair_settings
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize with the tiles aside
+# The legalizer reads each tile as its whole box and would move the new
+# cells in the notches out of them.
+set tiles [tiles_aside $block]
+detailed_placement
+tiles_back $tiles
+estimate_parasitics -placement
+
+write_db $build/6_cts.odb
+write_def $build/6_cts.def
+
+set stage 6_cts
+source flow/top_stage_report.tcl
