@@ -79,3 +79,13 @@ yet.
      - 0
      - 0
      - 5,771.5 um2 die, 2,900 um2 of cells
+   * - R007
+     - b7c31e6
+     - top, width 36
+     - routed and GDS, first pass; sign-off not run
+     - -139.0 (fabric_clk -127.2)
+     - -10,991
+     - +3.3
+     - 0 after repair
+     - 0
+     - 313.2 x 256.1 um, 19,962 um2 of top cells

@@ -19,9 +19,11 @@ traceback pairs (east).
 ## Status
 
 The scoring tile is routed to GDS and signed off (SIGNOFF PASS, run R006).
-The top is synthesized at full size and placed on its floorplan; its clock
-tree, routing and full sign-off are not done, so the block as a whole is
-not signed off. Each figure below names the run that made it, and
+The top is placed within its timing target (run R004) and has a first
+routed database and GDS (run R007), which misses setup at SS by 139 ps;
+its full sign-off has not been run, so the block as a whole is not signed
+off. The RTL is frozen at commit `7608ea5`: later RTL changes need a reason
+from a report, a review or a failing test, given in their commit message. Each figure below names the run that made it, and
 `runs/index.rst` gives each run's commit.
 
 | Target | Specification | Measured | Run |
@@ -41,6 +43,7 @@ not signed off. Each figure below names the run that made it, and
 | Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 364 | R003, R004 |
 | Static IR drop, tile (sign-off) | 0.5% | 0.137% at 9.48 mW | R006 |
 | Static IR drop, top (own estimate, 1.5 W/mm2) | 1.9% of 0.7 V | 0.95% | R004 |
+| Setup at SS, routed top | met | core_clk -139.0 ps, fabric_clk -127.2 ps | R007 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | tile PASS; top not run in full | R006 |
 
 Open items are listed in `signoff/pending`, with their figures and causes.
@@ -64,9 +67,10 @@ checks in `checks/`. Other targets:
 
 | Target | Result |
 |---|---|
-| `make tile` | Tile through placement, in `build/rce_tile/` |
+| `make tile` | Tile through routing and GDS, in `build/rce_tile/` |
 | `make tile-views` | Tile LEF and Liberty views for the top |
-| `make top` | Top through placement, in `build/rce_top/` |
+| `make top` | Top through routing and GDS, in `build/rce_top/` |
+| `make signoff` | Both levels to GDS, the sign-off of each, and the project's routed checks |
 | `make ir-top` | The top's own IR estimate at each tile's pins |
 
 Make `build/` a link to a folder with room (about 5 GB), for example
