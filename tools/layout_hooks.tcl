@@ -18,6 +18,14 @@ proc hook_repair_settings {} {
   set_signoff_parts -noise_cures 0
 }
 
+# Options of hold repair on the extracted wires
+# Where a longer path would break setup, hold repair aims at 0 alone, and
+# extraction after routing moves such an end by a picosecond or two. These
+# ends are aimed past the margin as well.
+proc hook_hold_options {margin} {
+  return [list -hold_beyond $margin]
+}
+
 # Extract the routed wires for the timer
 proc hook_extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
