@@ -6,7 +6,9 @@ source $::env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
 
-# Return the port at the root of a clock net, through buffers and gates
+# Return the port at the root of a clock net, through buffers and inverters
+# A net behind a clock gate has no root here, so an SRAM never lands on a
+# gated branch.
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -18,22 +20,13 @@ proc clock_root {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq ""} {
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       return ""
     }
-    set next ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set next [$iterm getNet]
-        if {[[$iterm getMTerm] getName] in {A CLK}} {
-          break
-        }
-      }
-    }
-    if {$next eq ""} {
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
       return ""
     }
-    set net $next
   }
   return ""
 }
@@ -41,7 +34,7 @@ proc clock_root {net} {
 # Put a buffer at every port that meets logic
 # Placement left some ports wired straight to gates or to a tile's pin. Each
 # such port gets a buffer of its own, which drives or is driven by nothing
-# else. The clock ports are left to the tree.
+# else, and which repair must keep. The clock ports are left to the tree.
 set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -51,24 +44,37 @@ foreach bterm [$block getBTerms] {
   }
   set iterms [$net getITerms]
   if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    $net setDoNotTouch 1
     continue
   }
+  # The port keeps its net, whose loads or driver move to a net of their own.
+  # A notch cell is kept from changes, so it is freed for the move.
   set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$name]
-  set port_net [odb::dbNet_create $block port_net_$name]
-  $bterm connect $port_net
+  set logic_net [odb::dbNet_create $block port_logic_$name]
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $logic_net
+    $inst setDoNotTouch $kept
+  }
   if {[$bterm getIoType] eq "OUTPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-  } else {
-    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm A] connect $logic_net
     [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $logic_net
   }
   lassign [$bterm getFirstPinLocation] found x y
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
   incr port_buffers
 }
 puts "ports given a buffer: $port_buffers"
@@ -105,7 +111,7 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 
 # Hang each SRAM on the nearest leaf of its clock's register tree
 # A leaf net is one that a tree buffer drives and that reaches flip-flop
-# clock pins.
+# clock pins, with no clock gate between it and the clock's port.
 set leaves {}
 foreach net [$block getNets] {
   set driver ""

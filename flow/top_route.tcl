@@ -202,11 +202,16 @@ proc failing_ends {delay} {
 # boxes and takes every round back, so each round is made here step by step
 # with the tiles aside, and only the changed nets are routed again. Routing
 # the new buffers moves a few ends again, so a round follows while hold
-# fails. Hold repair may lengthen paths that miss setup, because a scan port
-# that misses the crossing bound into one domain would else keep its hold
-# miss into the other.
+# fails. The SDC is read again after each extraction, because the port
+# delays follow the registers' mean clock arrival, which the repair moves.
+# Hold repair may lengthen paths that miss setup, because a scan port that
+# misses the crossing bound into one domain would else keep its hold miss
+# into the other.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   hook_extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
   set hold_ends [failing_ends min]
   puts "before repair round $round: [failing_ends max] setup and $hold_ends hold ends fail"
   if {$round > 1 && $hold_ends == 0} {
@@ -214,7 +219,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   }
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}[hook_hold_options $hold_margin]
   set tiles [tiles_aside $block]
   detailed_placement
   tiles_back $tiles
