@@ -31,12 +31,28 @@ merged GDS. The full sign-off of the top has not been run.
    * - Detailed routing
      - 0 markers, 0 wiring faults
 
-Global routing left overflow on 2,617 gcell edges after repair in its
-first attempt, and the incremental passes cleared it before detailed
-routing. Setup at SS is missed by 139 ps on core_clk and 127 ps on
-fabric_clk, well beyond the -45 ps of the placed top (R004): the tree's
-core_clk skew of 173 ps at SS, with the tiles' own latency included, and
-the SRAM clock pins landing 130 ps after the tile pins, take the margin
-that placement had. The next run must balance the tree against the tiles'
-latency and hang the SRAM clock pins on the register tree, as the
-clock-tree notes of the sign-off describe, before any ECO.
+Global routing leaves 3,611 gcell edges over their derated capacity, all
+within the free tracks, in the spine west of reference SRAM 0 and near the
+north traceback SRAMs, where placement density is 90 to 99%. Detailed
+routing ends with 0 markers and 0 wiring faults.
+
+Every setup miss at SS goes through a scan port: in func and mbist the
+scan ports are timed against both clocks under the core/fabric crossing
+bound, which after the tree leaves about 20 ps for them. The tree itself is
+balanced against the tiles' latency (tile clock pins at 216 to 237 ps at
+SS) and the SRAMs hang on the register tree. The scan port constraints
+need a shift-only budget, or a bound to their own domain alone.
+
+The commit of this record could hang an SRAM on a gated branch of the
+tree, and its final netlist failed the sign-off's workload with 42 misses;
+the next commit hangs the SRAM clock pins on ungated leaves only, after
+which the workload passes.
+
+The sign-off's timing and layout groups were run on the final DEF of the
+fixed flow: setup fails only through the scan ports (-167.5 ps at SS);
+hold +2.5 ps; clocks, electrical, sdc, constrained, exceptions, parasitics,
+routing, grid, power (163.7 mW) and crossings pass. IR drop on VDD is
+2.25% against the top's 1.9% share, since power is 164 mW against the
+112 mW the grid was sized for. The placement check fails on 8 taps at the
+ends of notch rows and the macros check on the notch cells against the
+tiles' full boxes; both come from the notch floorplan.

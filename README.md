@@ -20,7 +20,7 @@ traceback pairs (east).
 
 The scoring tile is routed to GDS and signed off (SIGNOFF PASS, run R006).
 The top is placed within its timing target (run R004) and has a first
-routed database and GDS (run R007), which misses setup at SS by 139 ps;
+routed database and GDS (run R007), which misses setup at SS only on paths through the scan ports;
 its full sign-off has not been run, so the block as a whole is not signed
 off. The RTL is frozen at commit `7608ea5`: later RTL changes need a reason
 from a report, a review or a failing test, given in their commit message. Each figure below names the run that made it, and
