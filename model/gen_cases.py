@@ -192,6 +192,51 @@ class Case:
     def bucket_words(self, segment):
         return [rm.bucket_word(self.config, h) for h, _ in rm.select_minimizers(segment, self.config.window)]
 
+    # Index: one entry in slot c = 4j + m and every other slot empty, or None
+    # when the segment has too few selections or meets a bucket in use
+    def lone_candidate(self, bases, slot, cs):
+        selections = rm.select_minimizers(bases, self.config.window)
+        words = [rm.bucket_word(self.config, h) for h, _ in selections]
+        if len(selections) <= slot // 4 or len(set(words)) != len(words):
+            return None
+        if any(word in self.buckets or word in self.reserved for word in words):
+            return None
+        for rank, ((_, p), word) in enumerate(zip(selections, words)):
+            entries = [rm.EMPTY_ENTRY] * 4
+            if rank == slot // 4:
+                entries[slot % 4] = (cs + p + self.config.band_offset) & rm.MASK32
+            self.buckets[word] = [entries, [True] * 4]
+            self.reserved.add(word)
+        return words
+
+    # Index: empty the buckets of a read that is not sent, keeping them reserved
+    def empty_buckets(self, words):
+        for word in words:
+            self.buckets[word][0] = [rm.EMPTY_ENTRY] * 4
+
+    # Model: outcome of one segment under the current configuration, with the
+    # buckets written so far
+    def preview(self, bases):
+        words = dict(self.words)
+        for word, (entries, _) in self.buckets.items():
+            words[word] = sum(entry << (32 * m) for m, entry in enumerate(entries))
+        segment = rm.Segment(0, True, True, list(bases), self.config)
+        return rm.process_segment(segment, rm.Memory(words, self.errors))
+
+    # Reads: a read that follows diagonal first_diagonal of a window at cs,
+    # then has inserted bases that move it to diagonal first_diagonal - inserted
+    def diagonal_read(self, reference, cs, first_diagonal, length, split, inserted):
+        start = cs + first_diagonal
+        bases = reference[start:start + split]
+        bases += [self.rng.randrange(4) for _ in range(inserted)]
+        bases += reference[start + split:start + length - inserted]
+        return bases
+
+    # Reads: send copies of a lone-candidate read, one after the other
+    def send_copies(self, bases, copies):
+        for _ in range(copies):
+            self.send_read(bases)
+
     # Output: write the buckets, run the model and write the case folder
     def finish(self, folder):
         for word, (slots, _) in self.buckets.items():
@@ -635,6 +680,73 @@ threshold 30) and about 30 segments.
     return case
 
 
+# Case lane_slots: one candidate a segment, in each slot of both lane groups
+def case_lane_slots():
+    case = Case("lane_slots", 1010, """
+Segments of 32 bases, each with exactly one candidate, which sits in slot c
+= 4j + m (entry m of selection j's bucket, every other entry empty), so that
+each of the 16 lanes of a group alone decides its segment. Each read goes in
+as consecutive copies, which the engine spreads over both lane groups and
+both reference chains. The first part (threshold 30) aligns reads that
+follow diagonal 17 and then take six inserted bases to end on diagonal 11,
+so the end diagonal centres the traceback band on an alignment that reaches
+its upper edge. The second part (threshold 0) sends reads with one inserted
+base that moves the alignment from diagonal 7 to diagonal 6, so every record
+is raw and carries its lane's best score.
+""")
+    reference = case.add_reference(REF_MAIN, 65536)
+    case.clear_index(INDEX_MAIN, 12)
+
+    def sweep(first_diagonal, inserted, copies, wanted):
+        for slot in range(16):
+            while True:
+                cs = case.rng.randrange(1000, 64000)
+                split = case.rng.randrange(8, 13) if inserted > 1 else case.rng.randrange(6, 24)
+                bases = case.diagonal_read(reference, cs, first_diagonal, 32, split, inserted)
+                words = case.lone_candidate(bases, slot, cs)
+                if words is None:
+                    continue
+                outcome = case.preview(bases)
+                if outcome.best == slot and wanted(outcome):
+                    break
+                case.empty_buckets(words)
+            case.send_copies(bases, copies)
+
+    case.configure(window=4, threshold=30, ref_length=65536, index_base=INDEX_MAIN, ref_base=REF_MAIN)
+    sweep(17, 6, 2, lambda outcome: outcome.end == 11 and outcome.kind == rm.KIND_ALIGNED)
+
+    case.configure(window=4, threshold=0, ref_length=65536, index_base=INDEX_MAIN, ref_base=REF_MAIN)
+    sweep(7, 1, 4, lambda outcome: outcome.end == 6 and outcome.kind == rm.KIND_OVER_THRESHOLD)
+    return case
+
+
+# Case window_before: windows that start more than 119 bases before base 0
+def case_window_before():
+    case = Case("window_before", 1011, """
+Reads of 108 bases whose single candidate starts 120 to 134 bases before
+reference base 0 (band offset 150), so that only the last 9 to 23 bases of
+each 143-base window are valid, scored under the largest threshold so that
+every segment is realigned. Each of the two reads goes in as four
+consecutive copies, which reach both traceback lanes.
+""")
+    case.add_reference(REF_MAIN, 65536)
+    case.clear_index(INDEX_MAIN, 12)
+    case.configure(band_offset=150, threshold=255, ref_length=65536, index_base=INDEX_MAIN, ref_base=REF_MAIN)
+    for _ in range(2):
+        while True:
+            bases = case.junk(108)
+            cs = -case.rng.randrange(120, 135)
+            words = case.lone_candidate(bases, case.rng.randrange(16), cs)
+            if words is None:
+                continue
+            outcome = case.preview(bases)
+            if outcome.kind == rm.KIND_ALIGNED:
+                break
+            case.empty_buckets(words)
+        case.send_copies(bases, 4)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "smoke": case_smoke,
@@ -645,6 +757,8 @@ CASES = {
     "page_ends": case_page_ends,
     "reset_a": case_reset_a,
     "reset_b": case_reset_b,
+    "lane_slots": case_lane_slots,
+    "window_before": case_window_before,
 }
 
 
@@ -675,6 +789,11 @@ def check_coverage(name, stats):
         need(stats["edits"].get("INS", 0) > 0 and stats["edits"].get("DEL", 0) > 0, "INS and DEL edits")
     if name == "page_ends":
         need(stats["split windows"] > 200, "many split windows")
+    if name == "lane_slots":
+        need(stats["candidates"] == stats["records"], "one candidate in every segment")
+        need(kinds[0] == 32 and kinds[2] == 64, "32 aligned and 64 raw records")
+    if name == "window_before":
+        need(kinds[0] == stats["records"] == 8, "8 aligned records")
     return problems
 
 

@@ -279,6 +279,32 @@ def test_aligned_records_replay():
         assert aligned > 10
 
 
+def test_lone_candidate_cases():
+    import gen_cases
+    case = gen_cases.case_lane_slots()
+    for word, (slots, _) in case.buckets.items():
+        case.words[word] = sum(entry << (32 * m) for m, entry in enumerate(slots))
+    outcomes = rm.run_model(case.beats, rm.Memory(case.words, case.errors))
+    assert len(outcomes) == 96
+    # each read is one segment whose only candidate sits in its own slot
+    slots = []
+    for outcome in outcomes:
+        filled = [c.slot for c in outcome.candidates if c is not None and c.window is not None]
+        assert filled == [outcome.best]
+        slots.append(outcome.best)
+    assert slots == [slot for slot in range(16) for _ in range(2)] + [slot for slot in range(16) for _ in range(4)]
+    assert all(o.kind == rm.KIND_ALIGNED and o.end == 11 for o in outcomes[:32])
+    assert all(o.kind == rm.KIND_OVER_THRESHOLD and o.end == 6 for o in outcomes[32:])
+
+    case = gen_cases.case_window_before()
+    for word, (slots, _) in case.buckets.items():
+        case.words[word] = sum(entry << (32 * m) for m, entry in enumerate(slots))
+    for outcome in rm.run_model(case.beats, rm.Memory(case.words, case.errors)):
+        best = outcome.candidates[outcome.best]
+        assert outcome.kind == rm.KIND_ALIGNED
+        assert 120 <= best.vlo < best.vhi == len(outcome.segment.bases) + rm.BAND_WIDTH - 1
+
+
 def main():
     tests = [(name, item) for name, item in sorted(globals().items()) if name.startswith("test_")]
     passed = failed = 0

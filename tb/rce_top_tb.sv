@@ -405,6 +405,12 @@ module rce_top_tb;
     run_traffic(name);
   endtask
 
+  // another case on the same engine, once the one before is quiet
+  task automatic run_next_case(string name);
+    load_case(name);
+    run_traffic(name);
+  endtask
+
   // TAP: drive on the falling edge, sample TDO at the rising edge
   task automatic tap_step(input logic mode, input logic data, output logic out);
     @(negedge tck);
@@ -840,8 +846,14 @@ module rce_top_tb;
       "mixed": test_plain("mixed_lengths", 64, 0, 0, 10, 10, 4);
       "config": test_plain("config_change", 64, 0, 0, 5, 0, 1);
       "stalls": test_plain("mixed_lengths", 160, 30, 30, 20, 30, 60);
-      "ends": test_plain("ref_ends_errors", 64, 0, 0, 0, 5, 2);
-      "indel": test_plain("indel_edge", 64, 0, 0, 0, 0, 1);
+      "ends": begin
+        test_plain("ref_ends_errors", 64, 0, 0, 0, 5, 2);
+        run_next_case("window_before");
+      end
+      "indel": begin
+        test_plain("indel_edge", 64, 0, 0, 0, 0, 1);
+        run_next_case("lane_slots");
+      end
       "pages": test_plain("page_ends", 64, 10, 10, 0, 0, 1);
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
