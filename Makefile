@@ -124,10 +124,13 @@ include flow/rce_top.mk
 # Continuous integration
 # ci runs every step to its end, so that one failure hides no other, and
 # closes on a count of the steps. The top is checked on its synthesized
-# netlist, and on its placed DEF where one has been built.
+# netlist, and on its routed DEF, or else its placed one, where one has been
+# built.
 CI := $(BUILD)/ci
 TOP_DIR := $(or $(TOP_BUILD),$(BUILD)/rce_top)
-TOP_DEF := $(wildcard $(TOP_DIR)/5_place.def)
+TOP_PLACED_DEF := $(wildcard $(TOP_DIR)/5_place.def)
+TOP_DEF := $(or $(wildcard $(TOP_DIR)/8_finish.def),$(TOP_PLACED_DEF))
+TOP_LAST = $(basename $(TOP_DEF))
 TILE_STAGE_LOGS := $(foreach stage,2_floorplan 3_pdn 4_scan 5_1_global 5_2_stitch 5_place,$(TILE)/logs/$(stage).log)
 TILE_CHECK_LEFS := $(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,$(TILE_VT)))
 TOP_CHECK_LEFS := $(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,$(sort $(TILE_VT) $(TOP_VT))) $(TILE_LEF) $(SRAM_LEFS))
@@ -170,7 +173,7 @@ ci-tile-early: $(TILE)/5_place.odb
 	signoff run signoff/rce_tile.toml -j $(THREADS) --early $(TILE)/5_place.def --out $(CI)/tile-early
 
 ci-top-early: $(TOP_DIR)/1_synth.v tile-views
-	signoff run signoff/rce_top.toml -j $(THREADS) --early $(or $(TOP_DEF),$(TOP_DIR)/1_synth.v) --out $(CI)/top-early
+	signoff run signoff/rce_top.toml -j $(THREADS) --early $(or $(TOP_PLACED_DEF),$(TOP_DIR)/1_synth.v) --out $(CI)/top-early
 
 # The project's own checks
 ci-tile-floorplan: $(TILE)/5_place.odb
@@ -183,7 +186,7 @@ ci-top-floorplan: $(TILE_LEF)
 	python3 checks/floorplan_targets.py --level rce_top --def $(TOP_DEF) $(TOP_CHECK_LEFS)
 
 ci-top-scan: $(TILE)/5_place.odb $(TILE_LEF)
-	python3 checks/scan_chains.py --level rce_top --def $(TOP_DEF) --block rce_tile=$(TILE)/5_place.def $(TOP_CHECK_LEFS)
+	python3 checks/scan_chains.py --level rce_top --def $(TOP_DEF) --block rce_tile=$(TILE_LAST).def $(TOP_CHECK_LEFS)
 
 ci-slvt: $(TILE)/5_place.odb $(if $(TOP_DEF),$(TILE_LEF))
 	python3 checks/slvt_share.py --def $(TILE)/5_place.def $(if $(TOP_DEF),--def $(TOP_DEF) $(TOP_CHECK_LEFS),$(TILE_CHECK_LEFS))
@@ -201,6 +204,33 @@ images: image-tile image-top
 	mkdir -p doc/images
 	convert $(TILE)/reports/5_place.png -resize 400x -colors 64 doc/images/rce_tile_place.png
 	convert $(TOP_BUILD)/reports/5_place.png -resize 600x -colors 64 doc/images/rce_top_place.png
+
+# Pictures of the routed levels
+.PHONY: images-final
+images-final: $(TILE)/8_finish.odb $(TOP_BUILD)/8_finish.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/8_finish.def TECH_LEF=$(TECH_LEF) LEFS='$(call cell_lefs,$(TILE_VT))' \
+	  IMAGE=$(TILE)/reports/8_finish.png openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_BUILD)/8_finish.def TECH_LEF=$(TOP_TECH_LEF) \
+	  LEFS='$(call cell_lefs,$(TOP_VT)) $(TILE_LEF) $(SRAM_LEFS)' IMAGE=$(TOP_BUILD)/reports/8_finish.png \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
+	convert $(TILE)/reports/8_finish.png -resize 400x -colors 64 doc/images/rce_tile_routed.png
+	convert $(TOP_BUILD)/reports/8_finish.png -resize 600x -colors 64 doc/images/rce_top_routed.png
+
+# IR maps of both levels, from the voltage files of the last sign-off runs
+# Red is each level's limit.
+.PHONY: ir-maps
+limit_of = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
+ir-maps:
+	mkdir -p doc/images
+	for net in VDD VSS; do \
+	  python3 flow/ir_map.py --def $(SIGNOFF_TILE)/layout/final.def --voltages $(SIGNOFF_TILE)/ir/$$net.voltage.csv \
+	    $$([ $$net = VSS ] && echo --ground) --limit-pct $(call limit_of,rce_tile) --scale 5 \
+	    --png doc/images/rce_tile_ir_$$net.png && \
+	  python3 flow/ir_map.py --def $(SIGNOFF_TOP)/layout/final.def $(addprefix --lef ,$(TILE_LEF) $(SRAM_LEFS)) \
+	    --voltages $(SIGNOFF_TOP)/ir/$$net.voltage.csv $$([ $$net = VSS ] && echo --ground) \
+	    --limit-pct $(call limit_of,rce_top) --scale 2 --png doc/images/rce_top_ir_$$net.png || exit 1; \
+	done
 
 # Simulation and layout checks of the project's own
 # The tile's scan shift takes its final netlist once there is one. The flat
@@ -221,7 +251,7 @@ ci-tile-shift: $(TILE)/8_finish.odb
 
 ci-top-shift: $(TILE)/8_finish.odb $(TILE_LEF)
 	python3 checks/scan_shift.py --simulator '$(SIM_CHECK)' --level rce_top --def $(TOP_DEF) \
-	  --block rce_tile=$(TILE_LAST).def $(TOP_CHECK_LEFS) --netlist $(TOP_DIR)/5_place.v --netlist $(TILE_LAST).v \
+	  --block rce_tile=$(TILE_LAST).def $(TOP_CHECK_LEFS) --netlist $(TOP_LAST).v --netlist $(TILE_LAST).v \
 	  $(CHECK_MODELS) --work $(CI)/top-shift
 
 ci-xcheck-rtl:
@@ -229,7 +259,7 @@ ci-xcheck-rtl:
 	  --work $(CI)/xcheck-rtl
 
 ci-xcheck-netlist: $(TILE)/8_finish.odb
-	python3 checks/xcheck_reset.py --simulator '$(SIM_CHECK)' --netlist $(TOP_DIR)/5_place.v --netlist $(TILE_LAST).v \
+	python3 checks/xcheck_reset.py --simulator '$(SIM_CHECK)' --netlist $(TOP_LAST).v --netlist $(TILE_LAST).v \
 	  --source rtl/top/rce_pkg.sv $(CHECK_MODELS) --work $(CI)/xcheck-netlist
 
 ci-tile-clock: $(TILE)/8_finish.odb

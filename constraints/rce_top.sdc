@@ -72,18 +72,31 @@ set_output_delay {*}$tck_outside -clock_fall -max [expr {0.5 * $tck_period}] [ge
 set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tdo]
 
 # Scan ports
-# The chains of both domains share the scan ports, so each port is timed
-# against both clocks, with half the period outside.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
-set_input_delay {*}$fabric_outside -max [expr {0.5 * $fabric_period}] -add_delay $scan_inputs
-set_input_delay {*}$fabric_outside -min 0 -add_delay $scan_inputs
-set_output_delay {*}$fabric_outside -max [expr {0.5 * $fabric_period}] -add_delay $scan_outputs
-set_output_delay {*}$fabric_outside -min 0 -add_delay $scan_outputs
+# Each chain stays within one clock domain, so each scan port is timed
+# against its own chain's clock alone, with half the period outside. Ports 0
+# to 179 carry the tiles' 96 chains and the top's 84 core chains, ports 180 to
+# 187 the top's 8 fabric chains (the interface's scan port table).
+set scan_fabric_first 180
+set scan_chains 188
+proc scan_port_range {name first last} {
+  set ports {}
+  for {set index $first} {$index <= $last} {incr index} {
+    lappend ports "$name\[$index\]"
+  }
+  return [get_ports $ports]
+}
+set core_scan_inputs [scan_port_range scan_in 0 [expr {$scan_fabric_first - 1}]]
+set core_scan_outputs [scan_port_range scan_out 0 [expr {$scan_fabric_first - 1}]]
+set fabric_scan_inputs [scan_port_range scan_in $scan_fabric_first [expr {$scan_chains - 1}]]
+set fabric_scan_outputs [scan_port_range scan_out $scan_fabric_first [expr {$scan_chains - 1}]]
+set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$fabric_outside -max [expr {0.5 * $fabric_period}] $fabric_scan_inputs
+set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
+set_output_delay {*}$fabric_outside -max [expr {0.5 * $fabric_period}] $fabric_scan_outputs
+set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs
 
 # Resets
 # core_rst_n and fabric_rst_n are asserted at any time and released through

@@ -91,10 +91,14 @@ All stream and AXI ports are registered at the pin.
      - in
      -
      - Scan shift enable and test mode; both 0 in function
-   * - ``scan_in[187:0]``, ``scan_out[187:0]``
+   * - ``scan_in[179:0]``, ``scan_out[179:0]``
      - in, out
-     -
-     - Scan chains (96 from the tiles, 92 of the top's own)
+     - core_clk
+     - Scan chains of the core domain (96 from the tiles, 84 of the top's own)
+   * - ``scan_in[187:180]``, ``scan_out[187:180]``
+     - in, out
+     - fabric_clk
+     - Scan chains of the fabric domain (8 of the top's own)
 
 The AXI4 master has no ID, size, burst, cache or protection signals. Every
 read is an INCR burst of 16-byte beats (ARSIZE is the bus width) with one

@@ -25,9 +25,10 @@ TOP_TIE_HIGH := TIEHIx1_ASAP7_75t_L H
 TOP_TIE_LOW := TIELOx1_ASAP7_75t_L L
 
 # Macros
-# The tile's views come from its own database, placed or routed, whichever is
-# the latest. The SRAMs have one typical view, used at every corner.
-TILE_DB ?= $(lastword $(wildcard $(TILE)/5_place.odb $(TILE)/7_route.odb $(TILE)/8_finish.odb))
+# The tile's views come from its final database, which make builds first
+# (TILE_DB may name a placed one for an early start). The SRAMs have one
+# typical view, used at every corner.
+TILE_DB ?= $(TILE)/8_finish.odb
 TILE_VIEW_CORNERS := ss tt ff
 corner_name_ss := SS
 corner_name_tt := TT
@@ -55,7 +56,7 @@ TILE_VIEW_ENV := VIEWS_DIR=$(TOP_VIEWS) TILE_DB=$(TILE_DB) TECH_LEF=$(TECH_LEF) 
 .PHONY: tile-views
 tile-views: $(TILE_LEF) $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_lib,$(corner)))
 
-$(TOP_VIEWS)/tile_views.stamp: FORCE
+$(TOP_VIEWS)/tile_views.stamp: $(TILE_DB) FORCE
 	$(call stamp,$(TILE_DB) flow/tile_views.tcl flow/rce_tile.tcl $(TILE_SDC_FILES),$(TOOL_VERSIONS) $(TILE_VT))
 
 $(TILE_LEF): $(TOP_VIEWS)/tile_views.stamp

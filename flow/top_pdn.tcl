@@ -43,9 +43,10 @@ foreach {layer strap} [list M7 $m7_strap M8 $m8_strap] {
     -spacing [dict get $strap spacing] -offset [dict get $strap offset] -extend_to_boundary
 }
 
-# The straps are placed from the core's edge, so the first one is offset to
-# the first bump column. A set of two (VDD, VSS) repeats every two columns.
-set m9_offset [expr {([lindex $columns 0] - [$core xMin]) / double($dbu) - $m9_strap_width / 2}]
+# The straps' offset counts from the core's edge to the first strap's centre
+# line, which lies on the first bump column. A set of two (VDD, VSS) repeats
+# every two columns.
+set m9_offset [expr {([lindex $columns 0] - [$core xMin]) / double($dbu)}]
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch [expr {2 * $bump_pitch}] \
   -spacing [expr {$bump_pitch - $m9_strap_width}] -offset $m9_offset -starts_with POWER -extend_to_boundary
 
@@ -86,29 +87,14 @@ foreach net {VDD VSS} {
 }
 
 # Bump list for the sign-off's power sources
-# A bump touches its M9 strap over the pad's height, so each bump is given
-# as five points on the strap's centre line, a quarter of the pad apart.
-set fragment [open $build/bumps.toml w]
-puts $fragment "# under \[power\]"
+# flow/top_bumps_toml.py turns it into the sign-off's [power] sources.
 set listing [open $build/bumps.csv w]
 puts $listing "net,layer,x_um,y_um"
-foreach net {VDD VSS} {
-  set points {}
-  foreach bump $bumps {
-    lassign $bump x y bump_net
-    if {$bump_net ne $net} {
-      continue
-    }
-    puts $listing [format "%s,M9,%.3f,%.3f" $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    foreach step {-2 -1 0 1 2} {
-      set offset [expr {$step * $bump_size / 4}]
-      lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $offset}]]
-    }
-  }
-  puts $fragment "sources.$net = \[\n  [join $points ",\n  "]\n\]"
+foreach bump $bumps {
+  lassign $bump x y net
+  puts $listing [format "%s,M9,%.3f,%.3f" $net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
-close $fragment
 close $listing
-puts "Bumps: [llength $bumps] written to $build/bumps.csv, sources to $build/bumps.toml"
+puts "Bumps: [llength $bumps] written to $build/bumps.csv"
 
 write_db $build/3_pdn.odb

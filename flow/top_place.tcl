@@ -13,7 +13,7 @@ set tiles [tiles_aside $block]
 # The clock is still ideal. A slew like that of the tree to come keeps the
 # flops' clock-to-output times honest.
 set_clock_transition $ideal_clock_slew [all_clocks]
-global_placement -timing_driven -density $place_density -random_seed $::env(SEED)
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $::env(SEED)
 
 # Slew, load and fanout repair, which also builds the scan_en tree
 estimate_parasitics -placement

@@ -74,6 +74,7 @@ proc pins_off_straps {block} {
     }
   }
 
+  set die_area [$block getDieArea]
   set moved 0
   dict for {layer_name boxes} $pins {
     if {![dict exists $straps $layer_name]} {
@@ -131,9 +132,20 @@ proc pins_off_straps {block} {
       }
 
       # Place the pin on the track found, keeping its shape
+      # place_pin centres a pin on the database grid, so a pin of odd depth
+      # would stand a unit beyond the die. Its depth is cut to an even count,
+      # from the side away from the die's edge.
       set new_box $box
       lset new_box [lindex $along 0] [expr {$found - $width / 2}]
       lset new_box [lindex $along 1] [expr {$found - $width / 2 + $width}]
+      set depth [expr {$cross_high - $cross_low}]
+      set even [expr {$depth - $depth % 2}]
+      set die_low [lindex [list [$die_area xMin] [$die_area yMin]] [expr {[lindex $across 0] == 1}]]
+      if {$cross_low == $die_low} {
+        lset new_box [lindex $across 1] [expr {$cross_low + $even}]
+      } else {
+        lset new_box [lindex $across 0] [expr {$cross_high - $even}]
+      }
       lassign $new_box x0 y0 x1 y1
       place_pin -pin_name $name -layer $layer_name -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
         -pin_size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]

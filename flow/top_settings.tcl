@@ -9,7 +9,10 @@ set channel_width 8.0
 set channel_width_max 10.0
 set spine_height 60.0
 # The top's cells may fill at most this share of the spine's and notches' rows.
-set spine_utilization_max 0.65
+# The clock tree, repair and hold buffers add about 10 points after
+# placement. Sized at 65%, the spine overflowed 2,671 gcell edges around the
+# reference SRAMs at global routing.
+set spine_utilization_max 0.58
 set edge_margin 0.54
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -53,7 +56,9 @@ set rail_width 0.018
 set m7_strap {width 0.544 pitch 5.12 spacing 2.016 offset 1.0}
 # Long M8 straps of 1 um or wider need 1 um to the next one.
 set m8_strap {width 1.6 pitch 5.2 spacing 1.0 offset 2.0}
-set m9_strap_width 1.6
+# M9 straps lie under the bump columns, 12 um wide under the 16 um pads, so
+# that each bump feeds its strap over most of its area.
+set m9_strap_width 12.0
 set sram_m5_strap {width 0.12 pitch 2.7 spacing 0.072 offset 1.0}
 set sram_m6_strap {width 0.288 pitch 2.7 spacing 0.096 offset 0.5}
 
