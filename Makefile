@@ -7,7 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 SEED ?= 1
 
 # Kit
@@ -136,7 +136,7 @@ TILE_CHECK_LEFS := $(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,$(TILE_VT)))
 TOP_CHECK_LEFS := $(addprefix --lef ,$(TECH_LEF) $(call cell_lefs,$(sort $(TILE_VT) $(TOP_VT))) $(TILE_LEF) $(SRAM_LEFS))
 CI_STEPS := ci-tile-function ci-top-function ci-place-tile ci-tile-logs ci-tile-equiv ci-tile-early ci-top-early \
   ci-tile-floorplan ci-tile-scan $(if $(TOP_DEF),ci-top-floorplan ci-top-scan ci-top-shift ci-xcheck-netlist) \
-  ci-tile-shift ci-xcheck-rtl ci-tile-clock $(if $(wildcard $(TOP_DIR)/reports/ir.txt),ci-ir-placements) ci-slvt ci-selftest
+  ci-tile-shift ci-xcheck-rtl ci-tile-clock $(if $(wildcard $(TOP_DIR)/reports/ir.txt $(BUILD)/signoff/rce_top/ir/VDD.voltage.csv),ci-ir-placements) ci-slvt ci-selftest
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -189,7 +189,7 @@ ci-top-scan: $(TILE)/5_place.odb $(TILE_LEF)
 	python3 checks/scan_chains.py --level rce_top --def $(TOP_DEF) --block rce_tile=$(TILE_LAST).def $(TOP_CHECK_LEFS)
 
 ci-slvt: $(TILE)/5_place.odb $(if $(TOP_DEF),$(TILE_LEF))
-	python3 checks/slvt_share.py --def $(TILE)/5_place.def $(if $(TOP_DEF),--def $(TOP_DEF) $(TOP_CHECK_LEFS),$(TILE_CHECK_LEFS))
+	python3 checks/slvt_share.py --def $(TILE_LAST).def $(if $(TOP_DEF),--def $(TOP_DEF) $(TOP_CHECK_LEFS),$(TILE_CHECK_LEFS))
 
 ci-selftest: $(TILE)/5_place.odb
 	BUILD=$(BUILD) TOP_DEF=$(TOP_DEF) TOP_TILE_LEF=$(TILE_LEF) bash checks/selftest.sh
@@ -207,7 +207,7 @@ images: image-tile image-top
 
 # Pictures of the routed levels
 .PHONY: images-final
-images-final: $(TILE)/8_finish.odb $(TOP_BUILD)/8_finish.odb
+images-final:
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(TILE)/8_finish.def TECH_LEF=$(TECH_LEF) LEFS='$(call cell_lefs,$(TILE_VT))' \
 	  IMAGE=$(TILE)/reports/8_finish.png openroad -no_init -no_splash -threads $(THREADS) -exit flow/image.tcl
@@ -239,7 +239,7 @@ TILE_LAST = $(if $(wildcard $(TILE)/8_finish.def),$(TILE)/8_finish,$(TILE)/5_pla
 CHECK_MODELS := --model tb/sram/ICGx2_ASAP7_75t_L.sv $(foreach sram,$(SRAMS),--model tb/sram/$(sram).sv)
 SIGNOFF_TILE ?= $(BUILD)/signoff/rce_tile
 SIGNOFF_TOP ?= $(BUILD)/signoff/rce_top
-TOP_CTS_DB ?= $(TOP_DIR)/6_cts.odb
+TOP_CLOCK_DB ?= $(TOP_DIR)/8_finish.odb
 FLAT_VT := $(sort $(TILE_VT) $(TOP_VT))
 TOP_MODES := func constraints/rce_top_func.sdc shift constraints/rce_top_shift.sdc mbist constraints/rce_top_mbist.sdc
 
@@ -268,7 +268,7 @@ ci-tile-clock: $(TILE)/8_finish.odb
 	  FF_LIBS='$(call corner_libs,FF,$(TILE_VT))' PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) checks/clock_tree.tcl
 
 check-top-clock: $(TILE_LEF)
-	DESIGN=rce_top DB=$(TOP_CTS_DB) SDC=$(TOP_SDC) TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS='$(call cell_lefs,$(TOP_VT))' \
+	DESIGN=rce_top DB=$(TOP_CLOCK_DB) SPEF=$(basename $(TOP_CLOCK_DB)).spef SDC=$(TOP_SDC) TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS='$(call cell_lefs,$(TOP_VT))' \
 	  MACRO_LEFS='$(TILE_LEF) $(SRAM_LEFS)' SS_LIBS='$(call top_libs,ss)' FF_LIBS='$(call top_libs,ff)' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) checks/clock_tree.tcl
 
@@ -280,7 +280,8 @@ check-flat-timing:
 	  MODES='$(TOP_MODES)' $(PNR_RUN) checks/flat_timing.tcl
 
 ci-ir-placements: $(TILE)/8_finish.odb
-	TT_LIBS='$(call corner_libs,TT,$(TILE_VT))' python3 checks/ir_placements.py --top-report $(TOP_DIR)/reports/ir.txt \
+	TT_LIBS='$(call corner_libs,TT,$(TILE_VT))' python3 checks/ir_placements.py $(if $(wildcard $(SIGNOFF_TOP)/ir/VDD.voltage.csv), \
+	  --top-voltages $(SIGNOFF_TOP)/ir,--top-report $(TOP_DIR)/reports/ir.txt) \
 	  --top-def $(TOP_DEF) --work $(CI)/ir-placements $(if $(wildcard $(SIGNOFF_TILE)/report.json), \
 	  --tile-signoff $(SIGNOFF_TILE)/report.json,--tile-db $(TILE)/8_finish.odb --pnr '$(PNR_RUN)')
 

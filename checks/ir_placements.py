@@ -55,6 +55,32 @@ def read_top(path):
     return supply, drops
 
 
+def read_voltages(folder, supply):
+    """Each tile's worst drop per rail in mV from the top sign-off's voltage files"""
+    drops = {rail: {} for rail in RAILS}
+    for rail in RAILS:
+        path = os.path.join(folder, f"{rail}.voltage.csv")
+        with open(path) as handle:
+            header = handle.readline().strip().split(",")
+            if header[:1] != ["Instance"] or header[-1:] != ["Voltage"]:
+                raise ParseError(f"{path} line 1: cannot read: {','.join(header)}")
+            rows = 0
+            for number, line in enumerate(handle, 2):
+                fields = line.strip().split(",")
+                if len(fields) != len(header):
+                    raise ParseError(f"{path} line {number}: cannot read: {line.strip()}")
+                rows += 1
+                match = re.match(r"^(u_tile\d+)$", fields[0])
+                if not match:
+                    continue
+                volts = float(fields[-1])
+                drop = 1e3 * volts if rail == "VSS" else supply - 1e3 * volts
+                tile = match.group(1)
+                drops[rail][tile] = max(drop, drops[rail].get(tile, 0.0))
+        print(f"read {path}: {rows} pins, {len(drops[rail])} tiles")
+    return drops
+
+
 def read_signoff(path):
     """The tile's own drop in percent from the sign-off's report, for every rail"""
     with open(path) as handle:
@@ -106,7 +132,11 @@ def read_orientations(path):
 def main():
     parser = argparse.ArgumentParser(description="Add the top's drop at each tile's pins to the tile's own drop "
                                      "and judge each placement against the specification's limit.")
-    parser.add_argument("--top-report", required=True, help="the top's drop report (reports/ir.txt)")
+    top_source = parser.add_mutually_exclusive_group(required=True)
+    top_source.add_argument("--top-report", help="the top's own drop report (reports/ir.txt)")
+    top_source.add_argument("--top-voltages", help="the ir folder of the top's sign-off run, with VDD.voltage.csv "
+                            "and VSS.voltage.csv at the workload's power")
+    parser.add_argument("--supply", type=float, default=700.0, help="supply in mV, with --top-voltages")
     parser.add_argument("--top-def", help="the top's DEF, for the tiles' orientations")
     tile = parser.add_mutually_exclusive_group(required=True)
     tile.add_argument("--tile-signoff", help="report.json of the tile's sign-off run with its ir check")
@@ -119,15 +149,21 @@ def main():
 
     def body():
         verdict = Verdict(name)
-        print(f"read top drop report {args.top_report}")
-        supply, top = read_top(args.top_report)
+        if args.top_report:
+            print(f"read top drop report {args.top_report}")
+            supply, top = read_top(args.top_report)
+            top_source = args.top_report
+        else:
+            supply = args.supply
+            top = read_voltages(args.top_voltages, supply)
+            top_source = args.top_voltages
         print(f"supply {supply:.0f} mV, limit {LIMIT_PCT}% ({supply * LIMIT_PCT / 100:.2f} mV) at {PEAK_SCALE} "
               f"times peak power")
         orientations = {}
         if args.top_def:
             print(f"read top DEF {args.top_def}")
             orientations = read_orientations(args.top_def)
-            if os.path.getmtime(args.top_report) < os.path.getmtime(args.top_def):
+            if args.top_report and os.path.getmtime(args.top_report) < os.path.getmtime(args.top_def):
                 print(f"  note: {args.top_report} is older than {args.top_def}")
 
         # Take the tile's own drop
@@ -150,7 +186,7 @@ def main():
         for rail in RAILS:
             for placement in tiles:
                 if placement not in top[rail]:
-                    verdict.fault(f"{args.top_report} gives no {rail} drop for {placement}")
+                    verdict.fault(f"{top_source} gives no {rail} drop for {placement}")
                     continue
                 peak = top[rail][placement] + tile_mv[rail]
                 scaled = PEAK_SCALE * peak
@@ -161,7 +197,7 @@ def main():
                 verdict.require(percent <= LIMIT_PCT, f"{placement} {rail}: {scaled:.2f} mV at {PEAK_SCALE} times "
                                 f"peak power is {percent:.2f}% of {supply:.0f} mV, over {LIMIT_PCT}%")
             extra = sorted(set(top[rail]) - set(tiles))
-            verdict.require(not extra, f"{args.top_report} names tiles beyond the package's: {', '.join(extra)}")
+            verdict.require(not extra, f"{top_source} names tiles beyond the package's: {', '.join(extra)}")
         print(f"worst placement: {worst:.2f}% of the supply, limit {LIMIT_PCT}%")
         return verdict
 

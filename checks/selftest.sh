@@ -270,6 +270,28 @@ expect FAIL "gives no VDD drop for u_tile7" ir_missing_tile "${IR[@]}" --top-rep
 printf '{"verdict": "FAIL", "figures": {}, "checks": {}}\n' > "$WORK/tile_report_no_ir.json"
 expect FAIL "has no figure ir_drop_pct" ir_no_tile_figure "${IR[@]}" --top-report "$WORK/ir.txt" \
   --tile-signoff "$WORK/tile_report_no_ir.json"
+mkdir -p "$WORK/ir_voltages"
+for rail in VDD VSS; do
+  {
+    echo "Instance,Terminal,Layer,X location,Y location,Voltage"
+    echo "FILLER_0_1,$rail,M1,1.0,1.0,$([ $rail = VDD ] && echo 0.695 || echo 0.004)"
+    for tile in 0 1 2 3 4 5 6 7; do
+      echo "u_tile$tile,$rail,M1,40.0,40.0,$([ $rail = VDD ] && echo 0.696 || echo 0.003)"
+    done
+  } > "$WORK/ir_voltages/$rail.voltage.csv"
+done
+expect PASS "" ir_voltages_small "${IR[@]}" --top-voltages "$WORK/ir_voltages" --tile-signoff "$WORK/tile_report.json"
+mkdir -p "$WORK/ir_voltages_high"
+cp "$WORK/ir_voltages/VSS.voltage.csv" "$WORK/ir_voltages_high/"
+sed 's/^u_tile6,VDD,M1,40.0,40.0,0.696$/u_tile6,VDD,M1,40.0,40.0,0.681/' "$WORK/ir_voltages/VDD.voltage.csv" \
+  > "$WORK/ir_voltages_high/VDD.voltage.csv"
+expect FAIL "u_tile6 VDD: 27.69 mV at 1.25 times peak power is 3.96% of 700 mV, over 3.0%" ir_voltages_high \
+  "${IR[@]}" --top-voltages "$WORK/ir_voltages_high" --tile-signoff "$WORK/tile_report.json"
+mkdir -p "$WORK/ir_voltages_bad"
+cp "$WORK/ir_voltages/VSS.voltage.csv" "$WORK/ir_voltages_bad/"
+printf 'Instance,Voltage\nu_tile0\n' > "$WORK/ir_voltages_bad/VDD.voltage.csv"
+expect FAIL "cannot read" ir_voltages_unreadable "${IR[@]}" --top-voltages "$WORK/ir_voltages_bad" \
+  --tile-signoff "$WORK/tile_report.json"
 if [ -n "$PNR_RUN" ] && [ -f "$TOP_IR_REPORT" ] && [ -f "$TILE_PLACED_DB" ]; then
   expect PASS "" ir_real env "TT_LIBS=$(corner_libs TT)" "${IR[@]}" --top-report "$TOP_IR_REPORT" \
     --tile-db "$TILE_PLACED_DB" --pnr "$PNR_RUN" --work "$WORK/ir_real"

@@ -290,9 +290,12 @@ north row mirrored about the x axis.
 
 Channels between tiles are 8.2 um (10 um at most). The spine was planned
 60 um tall, the 46.8 um SRAM plus a pin-access channel, for a top of about
-18,000 cells. The floorplan script sizes it from the netlist at 65% row
-use, and the top's 88,000 cells need 96.1 um, so the die is 313.2 by
-256.1 um (run R004). SRAMs are spread along the spine in data-flow order
+18,000 cells. The floorplan script sizes it from the netlist at 58% row
+use, and the top's 88,000 cells need 106.65 um, so the die is 313.2 by
+266.65 um (run R009). The clock tree, repair and hold buffers add about 10
+points of use after placement. At 65% (a 96.1 um spine, run R007) global
+routing left 2,671 gcell edges over the derated capacity around the
+reference SRAMs, and at 58% it leaves 276, none over its free tracks. SRAMs are spread along the spine in data-flow order
 so that no 80 um bump column pair feeds more than two of them: the pending
 SRAM in the west, one reference SRAM on each side of the centre, and each
 traceback pair beside its lane. SRAMs stay R0 or MY, with their pins facing
@@ -310,9 +313,11 @@ Power grid and IR drop
 Bumps are M9 pads at a 40 um pitch. Columns alternate between VDD and VSS,
 so each M9 strap lies under pads of one net, and both tile rows, mirrored or
 not, see the same nets. The bump grid is symmetric about the die's
-horizontal centre line. The top runs M9 straps under the bump columns, M8
-straps across them and M7 straps over the tiles and the spine, with M5 and
-M6 macro grids over the SRAMs' M4 stripes. A tile has M1 and M2 rails and
+horizontal centre line. The top runs 12 um M9 straps centred under the
+16 um bumps of each column, M8 straps across them and M7 straps over the
+tiles and the spine, with M5 and M6 macro grids over the SRAMs' M4 stripes.
+The sign-off feeds each bump at 15 points over the area where the pad
+covers its strap. A tile has M1 and M2 rails and
 M3, M5 and M6 straps, with its supply pins on M6. Strap pitch and width
 follow from the drop budget, sized for the tile placement with the fewest
 bumps over it and for the SRAMs.

@@ -18,20 +18,21 @@ def setting(settings, name):
     return float(match.group(1))
 
 
-def sources(bumps, size, strap):
-    """Return {net: [(layer, x, y)]} with fifteen points a bump."""
-    # A bump touches its M9 strap where the pad covers it: the strap's width
-    # by the pad's height. Each bump is given as three columns of five
-    # points over that area, a quarter of the strap and of the pad apart.
+def sources(bumps, size, straps, pitch):
+    """Return {net: [(layer, x, y)]} with five points a bump on each strap."""
+    # A bump touches the M9 straps under it over the pad's height. Each bump
+    # is given as five points on each strap's centre line, a quarter of the
+    # pad apart.
     points = {}
     with open(bumps) as listing:
         for row in csv.DictReader(listing):
             x = float(row["x_um"])
             y = float(row["y_um"])
-            for column in (-1, 0, 1):
+            for strap in range(straps):
+                offset = (strap - (straps - 1) / 2) * pitch
                 for step in (-2, -1, 0, 1, 2):
                     points.setdefault(row["net"], []).append(
-                        (row["layer"], x + column * strap / 4, y + step * size / 4))
+                        (row["layer"], x + offset, y + step * size / 4))
     if not points:
         raise SystemExit(f"{bumps}: no bumps")
     return points
@@ -70,7 +71,8 @@ def main():
     args = parser.parse_args()
 
     generated = "\n".join(render(sources(args.bumps, setting(args.settings, "bump_size"),
-                                    setting(args.settings, "m9_strap_width")))).splitlines()
+                                    int(setting(args.settings, "m9_straps")),
+                                    setting(args.settings, "m9_strap_pitch")))).splitlines()
     if not args.check:
         print("\n".join(generated))
         return 0

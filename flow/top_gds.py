@@ -11,6 +11,43 @@ import sys
 import pya
 
 
+def component_masters(path):
+    """Return the names of the masters that the DEF's components use."""
+    masters = set()
+    inside = False
+    with open(path) as text:
+        for line in text:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                words = line.split()
+                if len(words) >= 3 and words[0] == "-":
+                    masters.add(words[2])
+    if not masters:
+        raise SystemExit(f"top GDS: {path} has no components")
+    return masters
+
+
+GENERATED_VIA = re.compile(r"\bVIA(\d\d_\d+_\d+_\d+_\d+)\b")
+
+
+def plain_via_names(path):
+    """Return a copy of the DEF in which no via is named like an array of a LEF via."""
+    # The DEF reader takes a via named VIA45_1_2_58_58 for a 1 by 2 array of
+    # the LEF's VIA45 and drops the shapes that the DEF gives it, so such
+    # vias of the power grid lose most of their metal in the GDS.
+    with open(path) as text:
+        content = text.read()
+    renamed, count = GENERATED_VIA.subn(r"GRIDVIA\1", content)
+    copy = path[:-len(".def")] + "_gds.def" if path.endswith(".def") else path + ".gds.def"
+    with open(copy, "w") as text:
+        text.write(renamed)
+    print(f"top GDS: {count} uses of generated via names renamed in {copy}")
+    return copy
+
+
 def main():
     technology = pya.Technology()
     technology.load(tech)
@@ -18,13 +55,15 @@ def main():
 
     # Read the DEF, with each LEF macro as a cell of its own
     layout = pya.Layout()
-    layout.read(def_file, options)
+    layout.read(plain_via_names(def_file), options)
     top = layout.top_cells()[0]
     print(f"top GDS: read {def_file}, top cell {top.name}")
 
-    # Empty every macro cell, keeping the vias that the DEF reader made
+    # Empty the cells of the placed masters
+    # The DEF reader makes a cell of each via too, whose shapes must stay.
+    masters = component_masters(def_file)
     for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        if cell.cell_index() != top.cell_index() and cell.name in masters:
             cell.clear()
 
     # Read the layouts, each cell replacing one of the same name

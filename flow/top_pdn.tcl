@@ -43,18 +43,22 @@ foreach {layer strap} [list M7 $m7_strap M8 $m8_strap] {
     -spacing [dict get $strap spacing] -offset [dict get $strap offset] -extend_to_boundary
 }
 
-# The straps' offset counts from the core's edge to the first strap's centre
-# line, which lies on the first bump column. A set of two (VDD, VSS) repeats
-# every two columns.
-set m9_offset [expr {([lindex $columns 0] - [$core xMin]) / double($dbu)}]
-add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch [expr {2 * $bump_pitch}] \
-  -spacing [expr {$bump_pitch - $m9_strap_width}] -offset $m9_offset -starts_with POWER -extend_to_boundary
+# The straps' offset counts from the core's edge to a strap's centre line.
+# The straps of a column lie side by side about it, and a set of two (VDD,
+# VSS) repeats every two columns.
+set m9_centre [expr {([lindex $columns 0] - [$core xMin]) / double($dbu)}]
+for {set strap 0} {$strap < $m9_straps} {incr strap} {
+  set m9_offset [expr {$m9_centre + ($strap - ($m9_straps - 1) / 2.0) * $m9_strap_pitch}]
+  add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch [expr {2 * $bump_pitch}] \
+    -spacing [expr {$bump_pitch - $m9_strap_width}] -offset $m9_offset -starts_with POWER -extend_to_boundary
+}
 
 # Vias
 # Via arrays at the default pitch break the spacing rules of V6 and V8 on
-# wide straps, hence the cut pitches.
+# wide straps, hence the cut pitches, also for V6 in the stacks from the
+# rails.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
