@@ -56,11 +56,12 @@ set rail_width 0.018
 set m7_strap {width 0.544 pitch 5.12 spacing 2.016 offset 1.0}
 # Long M8 straps of 1 um or wider need 1 um to the next one.
 set m8_strap {width 1.6 pitch 5.2 spacing 1.0 offset 2.0}
-# Each bump column has five M9 straps under its 16 um pads, so that a bump
-# feeds them over most of its area. The deck allows M9 no wider than 2 um.
+# Each bump column has three M9 straps under its 16 um pads, so that a bump
+# feeds them over most of its width. The deck allows M9 no wider than 2 um,
+# and the grid builder drops a strap set 3 um from its neighbour.
 set m9_strap_width 1.92
-set m9_straps 5
-set m9_strap_pitch 3.0
+set m9_straps 3
+set m9_strap_pitch 6.0
 set sram_m5_strap {width 0.12 pitch 2.7 spacing 0.072 offset 1.0}
 set sram_m6_strap {width 0.288 pitch 2.7 spacing 0.096 offset 0.5}
 
