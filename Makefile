@@ -273,11 +273,21 @@ check-top-clock: $(TILE_LEF)
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) checks/clock_tree.tcl
 
 check-flat-timing:
-	TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v TILE_NETLIST=$(SIGNOFF_TILE)/layout/final.v \
-	  TOP_SPEF_SS=$(SIGNOFF_TOP)/parasitics/SS.spef TOP_SPEF_FF=$(SIGNOFF_TOP)/parasitics/FF.spef \
-	  TILE_SPEF_SS=$(SIGNOFF_TILE)/parasitics/SS.spef TILE_SPEF_FF=$(SIGNOFF_TILE)/parasitics/FF.spef \
-	  SS_LIBS='$(call corner_libs,SS,$(FLAT_VT)) $(SRAM_LIBS)' FF_LIBS='$(call corner_libs,FF,$(FLAT_VT)) $(SRAM_LIBS)' \
-	  MODES='$(TOP_MODES)' $(PNR_RUN) checks/flat_timing.tcl
+	@failed=0; set -- $(TOP_MODES); while [ $$# -gt 0 ]; do mode=$$1 sdc=$$2; shift 2; \
+	  for corner in SS FF; do \
+	    echo "flat timing: $$mode at $$corner"; \
+	    if [ $$corner = SS ]; then libs='$(call corner_libs,SS,$(FLAT_VT)) $(SRAM_LIBS)'; \
+	    else libs='$(call corner_libs,FF,$(FLAT_VT)) $(SRAM_LIBS)'; fi; \
+	    TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v TILE_NETLIST=$(SIGNOFF_TILE)/layout/final.v \
+	      TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$corner.spef TILE_SPEF=$(SIGNOFF_TILE)/parasitics/$$corner.spef \
+	      LIBS="$$libs" CORNER=$$corner MODE=$$mode SDC=$$sdc $(PNR_RUN) checks/flat_timing.tcl \
+	      > $(CI)/flat-timing-$$mode-$$corner.log 2>&1; status=$$?; \
+	    grep -E '^(func|shift|mbist) |^parasitics|FAULT|^CHECK' $(CI)/flat-timing-$$mode-$$corner.log; \
+	    [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "CHECK FAIL flat_timing: $$failed of the mode and corner runs failed (logs in $(CI))"; exit 1; fi; \
+	echo "CHECK PASS flat_timing: every mode at SS and FF"
 
 ci-ir-placements: $(TILE)/8_finish.odb
 	TT_LIBS='$(call corner_libs,TT,$(TILE_VT))' python3 checks/ir_placements.py $(if $(wildcard $(SIGNOFF_TOP)/ir/VDD.voltage.csv), \

@@ -20,11 +20,10 @@ proc input_file {name} {
   return $::env($name)
 }
 
-# Sum the slack of each clock in one scene
-proc clock_slacks {delay scene} {
+# Return {clock {worst total failing count}} over every end of a delay kind
+proc clock_slacks {delay} {
   set result {}
-  set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 10000000 \
-    -endpoint_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack]
   foreach end $ends {
     set clock [$end endpoint_clock]
     if {$clock eq "NULL"} {
@@ -46,17 +45,31 @@ proc clock_slacks {delay scene} {
   return $result
 }
 
+# One mode at one corner a session
+# With several corners loaded, latencies and port references mix them, so
+# each run loads one corner's libraries and parasitics, as the sign-off does.
 set faults {}
 set status [catch {
-  # Read the libraries of both corners
-  # The SRAMs have one view for every corner, so each file is read once.
-  foreach lib [lsort -unique [concat $::env(SS_LIBS) $::env(FF_LIBS)]] {
+  foreach name {CORNER MODE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      error "$name is not set"
+    }
+  }
+  set corner $::env(CORNER)
+  set mode $::env(MODE)
+  set sdc [input_file SDC]
+  set top_netlist [input_file TOP_NETLIST]
+  set tile_netlist [input_file TILE_NETLIST]
+  set top_spef [input_file TOP_SPEF]
+  set tile_spef [input_file TILE_SPEF]
+  if {$::env(LIBS) eq ""} {
+    error "LIBS names no library for $corner"
+  }
+  foreach lib $::env(LIBS) {
     read_liberty $lib
   }
 
-  # Link the top with the tile's netlist
-  set top_netlist [input_file TOP_NETLIST]
-  set tile_netlist [input_file TILE_NETLIST]
+  # Link the top with the tiles' netlists
   puts "read netlists $top_netlist and $tile_netlist"
   read_verilog $top_netlist
   read_verilog $tile_netlist
@@ -72,65 +85,40 @@ set status [catch {
     error "no instance of $tile_module in the top"
   }
 
-  # Read each level's parasitics, the tile's once for every instance
-  foreach corner {SS FF} {
-    set name [string tolower $corner]
-    foreach {level variable} [list rce_top TOP_SPEF_$corner $tile_module TILE_SPEF_$corner] {
-      if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-        fault "no $corner parasitics for $level: its wires are timed as ideal"
-        continue
-      }
-      set spef [input_file $variable]
-      puts "read $corner parasitics of $level from $spef"
-      if {$level eq "rce_top"} {
-        read_spef -name $name $spef
-      } else {
-        foreach tile $tiles {
-          read_spef -name $name -path $tile $spef
-        }
-      }
-    }
-  }
-
-  # Make a scene for each mode at each corner
-  set modes $::env(MODES)
-  foreach {mode sdc} $modes {
-    set_mode $mode
-  }
-  foreach {mode sdc} $modes {
-    foreach corner {SS FF} {
-      define_scene ${mode}_[string tolower $corner] -mode $mode -liberty $::env(${corner}_LIBS) \
-        -spef [string tolower $corner]
-    }
-  }
-
-  # Read each mode's constraints behind the tree
-  set ::clock_tree_built 1
-  foreach {mode sdc} $modes {
-    puts "read $mode constraints from $sdc"
-    read_sdc -mode $mode $sdc
-    set_mode $mode
-    set_propagated_clock [all_clocks]
+  # Read each level's parasitics, the tile's once for each instance
+  puts "read $corner parasitics of rce_top from $top_spef"
+  read_spef $top_spef
+  foreach tile $tiles {
+    read_spef -path $tile $tile_spef
   }
   with_output_to_variable text report_parasitic_annotation
-  if {[regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
-    puts "parasitics: $unannotated drivers without them"
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    error "report_parasitic_annotation gave no count of unannotated drivers"
+  }
+  set drivers [llength [get_nets -hierarchical *]]
+  puts "parasitics: $unannotated of about $drivers nets' drivers without them"
+  if {$unannotated > 0.01 * $drivers} {
+    fault "$unannotated drivers have no parasitics: the SPEF names do not match the netlists"
   }
 
+  # Constraints behind the tree
+  set ::clock_tree_built 1
+  puts "read $mode constraints from $sdc"
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+
   # Report setup and hold per clock
-  foreach {mode sdc} $modes {
-    foreach corner {SS FF} {
-      set scene ${mode}_[string tolower $corner]
-      foreach {kind delay} {setup max hold min} {
-        dict for {clock figures} [clock_slacks $delay $scene] {
-          lassign $figures worst total failing count
-          puts [format "%s %s at %s, %s: WNS %.1f ps, TNS %.1f ps, %d of %d ends failing" \
-            $mode $kind $corner $clock $worst $total $failing $count]
-          if {$worst < 0} {
-            fault [format "%s %s at %s, %s: WNS %.1f ps" $mode $kind $corner $clock $worst]
-          }
-        }
+  foreach {kind delay} {setup max hold min} {
+    dict for {clock figures} [clock_slacks $delay] {
+      lassign $figures worst total failing count
+      puts [format "%s %s at %s, %s: WNS %.1f ps, TNS %.1f ps, %d of %d ends failing" \
+        $mode $kind $corner $clock $worst $total $failing $count]
+      if {$worst < 0} {
+        fault [format "%s %s at %s, %s: WNS %.1f ps" $mode $kind $corner $clock $worst]
       }
+    }
+    if {[llength $faults] > 0 && $kind eq "hold"} {
+      report_checks -path_delay min -fields {slew cap} -digits 1
     }
   }
 } error]

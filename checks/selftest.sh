@@ -246,7 +246,10 @@ fi
 echo "== flat timing"
 if [ -n "$PNR_RUN" ]; then
   expect FAIL "cannot run: no file" flat_missing_netlist env TOP_NETLIST="$WORK/no_such.v" TILE_NETLIST="$WORK/no_such.v" \
-    SS_LIBS= FF_LIBS= MODES="func constraints/rce_top_func.sdc" $PNR_RUN $CHECKS/flat_timing.tcl
+    TOP_SPEF="$WORK/no_such.spef" TILE_SPEF="$WORK/no_such.spef" LIBS=none CORNER=SS MODE=func \
+    SDC=constraints/rce_top_func.sdc $PNR_RUN $CHECKS/flat_timing.tcl
+  expect FAIL "CORNER is not set" flat_no_corner env TOP_NETLIST="$WORK/no_such.v" MODE=func \
+    $PNR_RUN $CHECKS/flat_timing.tcl
 fi
 
 echo "== IR drop at the tile placements"

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow or the bench. Times are at SS for setup and
-at FF for hold, in ps, on core_clk unless a clock is named. Overflow and
-DRC are counts after global and detailed routing, which no run has reached
-yet.
+Each row is one run of the flow or the bench. Times are the worst setup and
+hold slack over every mode and corner, in ps (for runs before R008, setup at
+SS and hold at FF on core_clk unless a clock is named). Overflow counts the
+gcell edges over the global router's capacity after global routing, and DRC
+the sign-off deck's markers in rules that stock blocks keep.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,33 @@ yet.
      - 0 after repair
      - 0
      - 313.2 x 256.1 um, 19,962 um2 of top cells
+   * - R008
+     - 5528235
+     - tile, width 36, rebuilt from a clean build
+     - routed, GDS, full sign-off: SIGNOFF PASS, figures equal to R006
+     - +174.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 5,771.5 um2 die, 2,900 um2 of cells
+   * - R009
+     - ff6dd2c
+     - top, width 36, spine 106.65 um
+     - routed, GDS, first full sign-off: SIGNOFF FAIL (drc, lvs, structure)
+     - +47.5
+     - 0
+     - +1.3
+     - 276 over the reserve, 0 over the tracks
+     - 76,640 (grid vias and M9 width)
+     - 313.2 x 266.65 um, 19,392 um2 of top cells
+   * - R010
+     - c87c614
+     - top, width 36, spine 106.65 um
+     - routed, GDS, full sign-off: SIGNOFF OPEN (only pending rows fail)
+     - +72.8
+     - 0
+     - +0.5
+     - 308 over the reserve, 0 over the tracks
+     - 0
+     - 313.2 x 266.65 um, 19,576 um2 of top cells

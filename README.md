@@ -9,44 +9,89 @@ reference position and edits, or the raw bases, on a 64-bit AXI4-Stream.
 It is built as eight hardened scoring tiles (`rce_tile`) and a top
 (`rce_top`) that holds all other logic and seven SRAMs.
 
-![Placed top](doc/images/rce_top_place.png)
+![Routed top](doc/images/rce_top_routed.png)
 
-The picture shows the placed top: the eight tiles in two rows (the south row
-mirrored), each with the top's notch stage in its notch, and the spine with
-the pending SRAM (west), the two reference SRAMs (centre) and the two
-traceback pairs (east).
+The picture shows the routed top (run R010): the eight tiles in two rows
+(the south row mirrored), each with the top's notch stage in its notch, and
+the spine with the pending SRAM (west), the two reference SRAMs (centre)
+and the two traceback pairs (east). `doc/images/` also holds the routed
+tile, both levels after placement, and the IR maps of both levels; `make
+images`, `make images-final` and `make ir-maps` write them.
 
 ## Status
 
-The scoring tile is routed to GDS and signed off (SIGNOFF PASS, run R006).
-The top is placed within its timing target (run R004) and has a first
-routed database and GDS (run R007), which misses setup at SS only on paths through the scan ports;
-its full sign-off has not been run, so the block as a whole is not signed
-off. The RTL is frozen at commit `7608ea5`: later RTL changes need a reason
-from a report, a review or a failing test, given in their commit message. Each figure below names the run that made it, and
-`runs/index.rst` gives each run's commit.
+The scoring tile is routed to GDS and signed off (SIGNOFF PASS, runs R006
+and R008, the second from a clean build). The top is routed to GDS and has
+had two full sign-off runs: the second (run R010) ends SIGNOFF OPEN, with
+every check passing but the four items listed in `signoff/pending`, so the
+top is not signed off. The RTL is frozen at commit
+`7608ea5`: later RTL changes need a reason from a report, a review or a
+failing test, given in their commit message. Each figure below names the
+run that made it, and `runs/index.rst` gives each run's commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (cycles per segment, 16 candidates) | 124 at a band width of 32; (216 + B)/2 = 126 at 36 | 126 | R005, bench `+test=workload` |
+| Throughput (cycles per segment, 16 candidates) | 124 at a band width of 32; (216 + B)/2 = 126 at 36 | 126 (open: the limit is stated at 32) | R010, bench `+test=workload` |
 | Band width | 24 to 36 | 36 | R001 |
-| Tile cells (planned) | about 28,000 | 18,072 placed | R003 |
-| Top's own cells (planned) | about 18,000 (synthesis at most 54,000) | 87,984 synthesized, 92,763 placed | R004 |
-| Setup at SS, core_clk | WNS no worse than -45 ps placed; met at sign-off | tile +174.5 ps signed off; top +64.9 ps placed | R006, R004 |
-| Setup at SS, fabric_clk, placed | WNS no worse than -63 ps | top +282.1 ps | R004 |
-| Hold at FF | met | tile +9.7 ps signed off; top -14.5 ps placed, before its tree | R006, R004 |
-| Tile utilization (routed, over the L shape) | 58% | 54.1% | R006 |
-| Tile size | 80 um tall | 72.144 x 80 um, notch 18.036 x 20 um | R003 |
-| Die | about 4W + 24 by 220 um | 313.2 x 256.1 um | R004 |
-| Channels between tiles | at most 10 um | 8.2 um | R004 |
-| SLVT share | at most 25% of cells | tile 0.0%, top 2.4% | R003, R004 |
-| Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 364 | R003, R004 |
-| Static IR drop, tile (sign-off) | 0.5% | 0.137% at 9.48 mW | R006 |
-| Static IR drop, top (own estimate, 1.5 W/mm2) | 1.9% of 0.7 V | 0.95% | R004 |
-| Setup at SS, routed top | met | core_clk -139.0 ps, fabric_clk -127.2 ps | R007 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | tile PASS; top not run in full | R006 |
+| Clocks | core 1.1 GHz, fabric 800 MHz, TCK 25 MHz, shift 100 MHz | 0.909, 1.25, 40 and 10 ns in the SDC of each mode | R010 |
+| Setup at SS, every mode | met | tile +174.5 ps; top +72.8 ps (func, mbist), shift +4.38 ns; TNS 0 | R008, R010 |
+| Hold at FF and SS, every mode | met | tile +9.7 ps; top +0.5 ps at FF, +8.0 ps at SS; TNS 0 | R008, R010 |
+| Flat timing, top with the tiles' netlists and parasitics | met | setup +72.3 ps, hold +0.5 ps (FF), every mode | R010, `make check-flat-timing` |
+| Port budgets | 480, 455 and 625 ps | as specified, from the mean clock arrival; sign-off `sdc` and `slack` pass | R010 |
+| Clock skew and insertion (own script, extracted, SS) | reported | tile core_clk 141 ps, skew 4.2 ps; top core_clk 354.7 ps mean, skew 38.7 ps; fabric_clk 234.4 ps, 9.4 ps | R008, R010 |
+| Tile cells (planned) | about 28,000 | 17,835 synthesized, 18,476 routed | R008 |
+| Top's own cells (planned) | about 18,000 (sign-off bar 54,000) | 87,701 synthesized, buffers and ties aside (open); 107,253 placed with the tree and repair buffers | R010 |
+| All cells, both levels | about 242,000 | 255,061 placed (8 tiles and the top) | R010 |
+| Tile utilization (over the L shape) | 58% | 54.1% routed, 53.2% placed | R006, R008 |
+| Tile size | two bump pitches tall | 72.144 x 80 um, notch 18.036 x 20 um | R008 |
+| Die | about 4W + 24 by 220 um | 313.2 x 266.65 um (spine 106.65 um, sized for 88,000 cells) | R010 |
+| Channels between tiles | at most 10 um | 8.2 um | R010 |
+| Routing | no overflow, no DRC | tile 0; top 0 router markers, 308 gcell edges over the 25% reserve, none over the free tracks | R008, R010 |
+| SLVT share | at most 25% of cells | tile 0.12%, top 1.12%, overall 0.54% | R010 |
+| Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 364; all shift (own simulation) | R010 |
+| Power at the peak workload | reported | tile 9.485 mW; top 163.73 mW with the tiles | R008, R010 |
+| Static IR drop, tile | 0.5% share | 0.137% VDD, 0.13% VSS | R008 |
+| Static IR drop, top | 1.9% share | VDD 1.77%, VSS 0.97% | R010 |
+| Static IR drop, each tile placement at 1.25 x peak | 3% per rail | worst 0.81% (u_tile3 VDD); 2.39% bound from the top's worst drop anywhere | R010, `make ci-ir-placements` |
+| Coverage | 90% lines and branches | tile passes; top lines 99.2%, branches 97.0% | R008, R010 |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 16 of 20 | R010 |
+| Memory BIST on the routed netlist | passes | bench runs `mbist` and `mbist_fault` pass in the sign-off's `gatesim` on the final netlist | R010 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | tile PASS; top SIGNOFF OPEN: only its four pending rows fail | R008, R010 |
+
+![Top VDD drop](doc/images/rce_top_ir_VDD.png)
+
+The map shows the top's VDD drop at each cell in run R010, white at none and
+red at the top's 1.9% share. The drop is largest at the spine's east end,
+which lies 56 um from the last VDD bump column.
 
 Open items are listed in `signoff/pending`, with their figures and causes.
+Two of them are limits of the sign-off command (rows whose reason starts
+with 'tool:'): its placement and macros checks judge each tile by its
+bounding box, and so count the top's notch cells, which the L-shaped tile
+leaves room for, as overlaps. The project's outline check
+(`flow/top_check_outline.py`, and `checks/floorplan_targets.py --level
+rce_top`) stands in for them: every notch stage lies in its own notch and
+no other top cell lies inside a tile's L outline.
+
+Known weaknesses, none of which fails a check:
+
+- One mutant of the top survives, a stuck bit in the input port's PEEK
+  decode. By the reasoning in commit `9783493` it changes only the
+  cycles in which `s_axis_tready` is high, which the interface leaves open,
+  and a trial stream showed the same records at the same cycle. This is not
+  a proof.
+- Global routing of the top leaves 308 gcell edges over the router's 25%
+  reserve of tracks, in columns under the M7 straps over the fetch unit's
+  candidate table; none is short of free tracks and detailed routing is
+  clean.
+- The top's hold margin is thin: +0.5 ps at FF in the sign-off and in the
+  flat timing.
+- The SRAMs are black boxes in the GDS and in LVS, their power is the
+  specification's estimate, and the sign-off's DRC samples 173 of the top's
+  864 windows.
+- The IR drop at each tile placement takes the sign-off's one voltage for
+  each tile instance; the top's worst drop anywhere plus the tile's own,
+  at 1.25 times peak power, is 2.39%, still within 3%.
 
 ## Building and testing
 
@@ -60,10 +105,11 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the function checks of both levels (`signoff run ... --only
-lock,design,bench,mutants`), the tile's flow through placement with a check
+lock,design,bench,mutants`), the tile's flow through routing with a check
 of its logs, the equivalence of the placed tile to its RTL, the early
-sign-off of both levels, and the project's own floorplan, scan and SLVT
-checks in `checks/`. Other targets:
+sign-off of both levels, and the project's own checks in `checks/` with
+their self-test. The last CI run from a fresh clone passed 14 of 14 steps
+in 23 minutes. Other targets:
 
 | Target | Result |
 |---|---|
@@ -71,7 +117,11 @@ checks in `checks/`. Other targets:
 | `make tile-views` | Tile LEF and Liberty views for the top |
 | `make top` | Top through routing and GDS, in `build/rce_top/` |
 | `make signoff` | Both levels to GDS, the sign-off of each, and the project's routed checks |
-| `make ir-top` | The top's own IR estimate at each tile's pins |
+| `make check-flat-timing` | Flat timing of the top with the tiles' netlists and parasitics, each mode at SS and FF, from the sign-off runs' outputs |
+| `make check-top-clock`, `make ci-tile-clock` | Insertion delay and skew of each clock on the routed levels |
+| `make ci-ir-placements` | IR drop at each of the eight tile placements at 1.25 times peak power |
+| `make ir-maps`, `make images-final` | The IR maps and routed pictures in `doc/images/`, from the last runs |
+| `make ir-top` | The top's own IR estimate on the placed top at an assumed 1.5 W/mm2 |
 
 Make `build/` a link to a folder with room (about 5 GB), for example
 `ln -s /var/cache/chapala-build build`.
@@ -86,7 +136,7 @@ Make `build/` a link to a folder with room (about 5 GB), for example
 | `constraints/` | SDC by mode and level |
 | `flow/` | Layout scripts, one a stage, and their settings |
 | `tools/` | Everything that names the tools: make include, synthesis script, equivalence script, versions |
-| `checks/` | The project's own checks of floorplan, scan and SLVT targets |
+| `checks/` | The project's own checks: floorplan, scan chains and shift, SLVT, unknown outputs after reset, clock trees, flat timing, IR at each tile placement, and their self-test |
 | `signoff/` | Sign-off configuration of both levels, locked limits and the pending list |
 | `designs/` | Design descriptions that the sign-off reads |
 | `doc/` | Plan, interface, integration notes and the design review |
