@@ -70,9 +70,33 @@ over the block.
 Abstracts and views
 -------------------
 
-``make views`` writes, for each level, the GDS, a LEF abstract, a Liberty
-view for each corner (SS setup, FF hold, TT), the netlist, the SPEF and the
-SDC of each mode (``func``, ``shift``, ``mbist``). The tile's LEF describes
+``make top`` writes the block's hand-off files. They are listed in the
+table below, and the tile's own sit beside them for a flat analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Top (``rce_top``)
+     - Tile (``rce_tile``)
+   * - GDS
+     - ``build/rce_top/8_finish.gds``
+     - ``build/rce_tile/8_finish.gds``
+   * - LEF abstract
+     - ``build/rce_top/handoff/rce_top.lef``
+     - ``build/rce_top/views/rce_tile.lef``
+   * - Liberty, SS, TT and FF, each written in a session of its own
+     - ``build/rce_top/handoff/rce_top_{ss,tt,ff}.lib``
+     - ``build/rce_top/views/rce_tile_{ss,tt,ff}.lib``
+   * - Netlist and SPEF
+     - ``build/rce_top/8_finish.v``, ``.spef``
+     - ``build/rce_tile/8_finish.v``, ``.spef``
+   * - SDC by mode
+     - ``constraints/rce_top_{func,shift,mbist}.sdc``
+     - ``constraints/rce_tile_{func,shift}.sdc``
+
+The sign-off writes each level's SPEF for each corner under
+``build/signoff/NAME/parasitics/``. The tile's LEF describes
 its L shape with OVERLAP obstructions, so that the top's cells may sit in
 its notch. ASAP7's technology LEF has no OVERLAP layer, so the flow adds one
 in a run-time copy, and you need the same addition to read the tile's LEF.

@@ -39,7 +39,7 @@ $(TILE)/6_cts.odb: $(TILE)/6_cts.stamp
 	$(call tile_stage,flow/cts.tcl,$(TILE)/5_place.odb,6_cts)
 
 $(TILE)/7_route.stamp: $(TILE)/6_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/stage_report.tcl $(TILE_FLOW),$(TILE_SETTINGS))
+	$(call stamp,$< flow/route.tcl flow/stage_report.tcl tools/layout_hooks.tcl $(TILE_FLOW),$(TILE_SETTINGS))
 
 $(TILE)/7_route.odb: $(TILE)/7_route.stamp
 	$(call tile_stage,flow/route.tcl,$(TILE)/6_cts.odb,7_route)
@@ -64,5 +64,5 @@ $(TILE)/8_finish.gds: $(TILE)/8_finish.odb
 
 # Abstract of the final tile, made as the top's views are
 $(TILE_ABSTRACT): $(TILE)/8_finish.odb flow/tile_views.tcl
-	VIEWS_DIR=$(TILE)/views TILE_DB=$< TILE_VIEW=lef TECH_LEF=$(TECH_LEF) TILE_SDC=$(TILE_SDC) \
+	LAYOUT_HOOKS=tools/layout_hooks.tcl VIEWS_DIR=$(TILE)/views TILE_DB=$< TILE_VIEW=lef TECH_LEF=$(TECH_LEF) TILE_SDC=$(TILE_SDC) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) flow/tile_views.tcl 2>&1 | tee $(TILE)/logs/8_finish_lef.log

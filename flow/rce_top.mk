@@ -50,14 +50,14 @@ TOP_SETTINGS := $(TOOL_VERSIONS) $(TOP_VT) $(TOP_DONT_USE) $(THREADS) $(SEED)
 TOP_FLOW := flow/top_load.tcl flow/top_settings.tcl flow/top_notch.tcl flow/top_bumps.tcl flow/rce_top.mk $(TOP_SDC_FILES)
 
 # Tile views
-TILE_VIEW_ENV := VIEWS_DIR=$(TOP_VIEWS) TILE_DB=$(TILE_DB) TECH_LEF=$(TECH_LEF) \
+TILE_VIEW_ENV := LAYOUT_HOOKS=tools/layout_hooks.tcl VIEWS_DIR=$(TOP_VIEWS) TILE_DB=$(TILE_DB) TECH_LEF=$(TECH_LEF) \
   TILE_SDC=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: tile-views
 tile-views: $(TILE_LEF) $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_lib,$(corner)))
 
 $(TOP_VIEWS)/tile_views.stamp: $(TILE_DB) FORCE
-	$(call stamp,$(TILE_DB) flow/tile_views.tcl flow/rce_tile.tcl $(TILE_SDC_FILES),$(TOOL_VERSIONS) $(TILE_VT))
+	$(call stamp,$(TILE_DB) flow/tile_views.tcl flow/rce_tile.tcl tools/layout_hooks.tcl $(TILE_SDC_FILES),$(TOOL_VERSIONS) $(TILE_VT))
 
 $(TILE_LEF): $(TOP_VIEWS)/tile_views.stamp
 	@mkdir -p $(TOP_VIEWS)/logs
@@ -96,7 +96,7 @@ endef
 TOP_VIEW_FILES := $(TILE_LEF) $(foreach corner,$(TILE_VIEW_CORNERS),$(call tile_lib,$(corner)))
 
 .PHONY: top synth-top floorplan-top pdn-top scan-top place-top check-top image-top ir-top clean-top
-top: place-top finish-top
+top: place-top finish-top top-views
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 pdn-top: $(TOP_BUILD)/3_pdn.odb
@@ -217,3 +217,25 @@ check-top-final: $(TOP_BUILD)/8_finish.odb
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# Hand-off views of the routed top
+# The abstract, and a timing view for each corner written in a session of
+# its own, from the function mode's constraints without driving cells.
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+TOP_HANDOFF_ENV := LAYOUT_HOOKS=$(TOP_HOOKS) VIEWS_DIR=$(TOP_HANDOFF) TOP_DB=$(TOP_BUILD)/8_finish.odb \
+  TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS='$(call cell_lefs,$(TOP_VT))' MACRO_LEFS='$(TILE_LEF) $(SRAM_LEFS)' \
+  PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: top-views
+top-views: $(TOP_HANDOFF)/rce_top.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TOP_HANDOFF)/rce_top_$(corner).lib)
+
+$(TOP_HANDOFF)/views.stamp: $(TOP_BUILD)/8_finish.odb FORCE
+	$(call stamp,$(TOP_BUILD)/8_finish.odb flow/top_views.tcl $(TOP_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOOL_VERSIONS) $(TOP_VT))
+
+$(TOP_HANDOFF)/rce_top.lef: $(TOP_HANDOFF)/views.stamp
+	@echo "top abstract: $(PNR) flow/top_views.tcl"
+	@$(TOP_HANDOFF_ENV) TOP_VIEW=lef $(PNR_RUN) flow/top_views.tcl 2>&1 | tee $(TOP_HANDOFF)/lef.log
+
+$(TOP_HANDOFF)/rce_top_%.lib: $(TOP_HANDOFF)/views.stamp
+	@echo "top timing view $*: $(PNR) flow/top_views.tcl"
+	@$(TOP_HANDOFF_ENV) TOP_VIEW=$* LIBS='$(call top_libs,$*)' $(PNR_RUN) flow/top_views.tcl 2>&1 | tee $(TOP_HANDOFF)/$*.log

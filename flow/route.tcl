@@ -1,6 +1,7 @@
 # Global and detailed routing
 
 source flow/load.tcl
+source $::env(LAYOUT_HOOKS)
 
 set_routing_layers -clock $clock_routing_layers
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
@@ -64,7 +65,7 @@ detailed_route -output_drc $drc_report -or_seed $::env(SEED) -verbose 1
 
 # Count the router's markers and the wiring faults
 set markers [count_markers $drc_report]
-set faults [check_wiring]
+set faults [hook_wiring_faults]
 puts "router markers after detailed routing: $markers, wiring faults: $faults"
 
 # Save before extraction, which drops the router's patches
@@ -74,7 +75,7 @@ if {$markers > 0 || $faults > 0} {
 }
 
 # Time the extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+hook_extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]

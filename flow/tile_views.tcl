@@ -1,6 +1,7 @@
 # Tile abstract and timing views
 
 source flow/rce_tile.tcl
+source $::env(LAYOUT_HOOKS)
 
 set view $::env(TILE_VIEW)
 set views $::env(VIEWS_DIR)
@@ -150,10 +151,10 @@ if {$view eq "lef"} {
       break
     }
   }
-  # The extraction reaches the timer only with -for_timing. Without it the
-  # model is written with no wires and the clock insertion delay is too short.
+  # The extraction must reach the timer, or the model is written with no
+  # wires and the clock insertion delay is too short.
   if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    hook_extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
   } else {
     estimate_parasitics -placement
   }

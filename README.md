@@ -115,7 +115,8 @@ in 23 minutes. Other targets:
 |---|---|
 | `make tile` | Tile through routing and GDS, in `build/rce_tile/` |
 | `make tile-views` | Tile LEF and Liberty views for the top |
-| `make top` | Top through routing and GDS, in `build/rce_top/` |
+| `make top` | Top through routing and GDS, in `build/rce_top/`, with its hand-off views |
+| `make top-views` | The top's abstract and its SS, TT and FF timing views, in `build/rce_top/handoff/` |
 | `make signoff` | Both levels to GDS, the sign-off of each, and the project's routed checks |
 | `make check-flat-timing` | Flat timing of the top with the tiles' netlists and parasitics, each mode at SS and FF, from the sign-off runs' outputs |
 | `make check-top-clock`, `make ci-tile-clock` | Insertion delay and skew of each clock on the routed levels |
