@@ -108,8 +108,8 @@ It runs the function checks of both levels (`signoff run ... --only
 lock,design,bench,mutants`), the tile's flow through routing with a check
 of its logs, the equivalence of the placed tile to its RTL, the early
 sign-off of both levels, and the project's own checks in `checks/` with
-their self-test. The last CI run from a fresh clone passed 14 of 14 steps
-in 23 minutes. Other targets:
+their self-test. The last CI run from a fresh clone, on commit `701bd6d`,
+passed 14 of 14 steps. Other targets:
 
 | Target | Result |
 |---|---|
