@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned 18,000 cells of the top's own; ceiling at twice that
-cells = 36000
+# planned 88,000 cells of the top's own, corrected from the first estimate
+# of 18,000 by trial synthesis; ceiling at twice that
+cells = 176000
 
 [limits]
 # the top's share of 3% at 1.25 times peak power (2.4% at peak)
@@ -63,7 +64,15 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
 
-# sustained workload: mean cycles per segment at 16 candidates and a band width of 32
+# sustained workload: mean cycles per segment at 16 candidates, (2 x 108 + B) / 2
+# at the chosen band width B of 36
 [[goal]]
 figure = "bench_segment_cycles"
-max = 124
+max = 126
+
+# outline: four tiles of 67.3 um at 58% utilization and three 8.2 um
+# channels, by two 80 um tiles and a spine that keeps the top's cells at
+# the row use of the first routed top
+[[goal]]
+figure = "die_area_um2"
+max = 80500
