@@ -17,8 +17,11 @@ from verdict import Verdict, run
 TILE_HEIGHT_UM = 80.0
 NOTCH_WIDTH_SHARE = 0.25
 NOTCH_HEIGHT_UM = 20.0
-ROUTED_UTILIZATION_MAX = 0.58
-GROWTH_RESERVE = 0.08
+# The routed tile is held within half a point of the 58% target. The tree
+# and routing repair added 1.7% to the placed tile's area in run R011.
+UTILIZATION_TARGET = 0.58
+UTILIZATION_TOLERANCE = 0.005
+GROWTH_AFTER_PLACEMENT = 0.017
 CHANNEL_MAX_UM = 10.0
 TILES_PER_ROW = 4
 TOP_LAYER = {"rce_tile": "M6", "rce_top": "M7"}
@@ -248,15 +251,20 @@ def check_tile(design, library, args, verdict):
     shape_area = width_um * um(design, height) - um(design, notch[2] - notch[0]) * NOTCH_HEIGHT_UM
     utilization = cell_area / shape_area
     routed = design.wired_nets > 0
-    limit = ROUTED_UTILIZATION_MAX if routed else ROUTED_UTILIZATION_MAX / (1 + GROWTH_RESERVE)
+    low = UTILIZATION_TARGET - UTILIZATION_TOLERANCE
+    high = UTILIZATION_TARGET + UTILIZATION_TOLERANCE
+    if not routed:
+        low /= 1 + GROWTH_AFTER_PLACEMENT
+        high /= 1 + GROWTH_AFTER_PLACEMENT
     stage = "routed" if routed else "placed"
     print(f"utilization: {counted} cells with taps, {cell_area:.1f} um2 over the L-shaped "
           f"{shape_area:.1f} um2 (75 W = {75 * width_um:.1f} um2) = {100 * utilization:.2f}%")
     if routed:
-        print(f"  routed tile ({design.wired_nets} routed nets): limit {100 * limit:.2f}%")
+        print(f"  routed tile ({design.wired_nets} routed nets): {100 * low:.2f}% to {100 * high:.2f}%")
     else:
-        print(f"  placed tile: limit {100 * ROUTED_UTILIZATION_MAX:.0f}% / {1 + GROWTH_RESERVE:.2f} = {100 * limit:.2f}%")
-    verdict.require(utilization <= limit, f"{stage} utilization {100 * utilization:.2f}% is above {100 * limit:.2f}%")
+        print(f"  placed tile: {100 * low:.2f}% to {100 * high:.2f}%, the routed band over {1 + GROWTH_AFTER_PLACEMENT:.3f}")
+    verdict.require(utilization <= high, f"{stage} utilization {100 * utilization:.2f}% is above {100 * high:.2f}%")
+    verdict.require(utilization >= low, f"{stage} utilization {100 * utilization:.2f}% is below {100 * low:.2f}%, so the tile is wider than its cells need")
 
     # Layers
     read_settings(args.settings, verdict, library, TOP_LAYER["rce_tile"])

@@ -94,7 +94,11 @@ for source in "$LAYOUTS/rce_tile.def" "$TILE_DEF"; do
   expect FAIL "die height is 81.080 um" ${tag}_tile_tall_die "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/${tag}_tall_die.def"
   fault crowded "$source" "$WORK/${tag}_crowded.def"
   expect FAIL "placed utilization" ${tag}_tile_crowded "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/${tag}_crowded.def"
+  fault sparse "$source" "$WORK/${tag}_sparse.def"
+  expect FAIL "wider than its cells need" ${tag}_tile_sparse "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/${tag}_sparse.def"
 done
+fault sparse "$LAYOUTS/rce_tile_routed.def" "$WORK/routed_sparse.def"
+expect FAIL "is below 57.50%, so the tile is wider" tile_routed_sparse "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/routed_sparse.def"
 fault wire-m7 "$LAYOUTS/rce_tile_routed.def" "$WORK/routed_m7.def"
 expect FAIL "signal wires on M7, above M6" tile_routed_m7 "${FLOORPLAN[@]}" --level rce_tile --def "$WORK/routed_m7.def"
 sed 's/^set routing_layers .*/set routing_layers M2-M7/' flow/rce_tile.tcl > "$WORK/rce_tile_m7.tcl"

@@ -29,6 +29,10 @@ FLOP_W = 1350
 TAP = "TAPCELL_ASAP7_75t_L"
 BUFFER = "BUFx2_ASAP7_75t_L"
 SLVT_INVERTER = "INVx1_ASAP7_75t_SL"
+BODY_CELL = "BUFx24_ASAP7_75t_L"
+BODY_CELL_AREA = 1.62 * 0.27
+# Area of the taps, flops, scan buffer and inverter of the generated tile, in um2
+BODY_AREA_BEFORE = 21.7
 
 
 class Writer:
@@ -132,6 +136,13 @@ def make_tile(routed=False, first_chain=FLOPS_PER_TILE_CHAIN):
     writer.component("result_inverter", SLVT_INVERTER, TILE_W - 5000, 40000)
     writer.connect("chain_5_0", "result_inverter", "A")
     writer.connect("res_valid[0]", "result_inverter", "Y")
+
+    # Bring the cell area to the utilization target
+    # Unconnected buffers stand in for the logic, at 57% placed and 58% routed.
+    shape_area = (TILE_W * TILE_H - NOTCH_W * NOTCH_H) / DBU ** 2
+    body_area = (0.58 if routed else 0.57) * shape_area - BODY_AREA_BEFORE
+    for index in range(round(body_area / BODY_CELL_AREA)):
+        writer.component(f"body_{index}", BODY_CELL, NOTCH_W + 2000, 60000)
 
     # Supply: M1 rails in the L and M6 stripes clear of the notch
     for net in ("VDD", "VSS"):
@@ -304,6 +315,18 @@ def mutate(kind, text):
         text = text.replace("END COMPONENTS", "\n".join(extra) + "\nEND COMPONENTS", 1)
         text = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {2 * count + 8000} ;", text, count=1, flags=re.M)
         return text, f"added {count + 8000} large flops"
+    if kind == "sparse":
+        lines = text.split("\n")
+        start = lines.index(next(line for line in lines if line.startswith("COMPONENTS ")))
+        end = lines.index("END COMPONENTS")
+        cells = [index for index in range(start + 1, end)
+                 if re.match(r"\s+- (?!TAP|PHY_|FILLER|crowd_)\S+ (?!TAPCELL|FILLER|DECAP)\S+ ", lines[index])]
+        dropped = set(cells[::10])
+        lines = [line for index, line in enumerate(lines) if index not in dropped]
+        text = "\n".join(lines)
+        count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
+        text = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count - len(dropped)} ;", text, count=1, flags=re.M)
+        return text, f"removed {len(dropped)} of {len(cells)} cells, as in a tile sized too wide"
     if kind == "wire-m7":
         text = text.replace("VIA56 (", "VIA56 ( * * ) VIA67 (", 1)
         if "VIA67" not in text:

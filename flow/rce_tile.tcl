@@ -8,10 +8,14 @@ set notch_width_share 0.25
 set notch_height 20.0
 set core_margin 0.54
 set target_utilization 0.58
-# Placement repair took 2% of the netlist's area in the first tile run, ahead
-# of the 8% that the plan keeps for the clock tree and later repair.
-set growth_reserve 0.10
-set width_grid 0.216
+# The routed tile held 2.67% more cell and tap area than its scan netlist
+# (2,921 against 2,846 um2, run R011), so the width takes back only that.
+set growth_reserve 0.0267
+# The width is a multiple of 0.432 um, the common grid of the sites and the
+# M5 pins, so that the top's channels need no rounding beyond 8.2 um. It
+# takes the step nearest the target, which keeps utilization within 0.2
+# points of it.
+set width_grid 0.432
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_edge bottom
@@ -20,7 +24,7 @@ set pin_layers {M4 M5}
 # Power grid
 set rail_width 0.018
 set strap_pitch 5.4
-set m6_strap_pitch 2.7
+set m6_strap_pitch 5.4
 set m3_strap_width 0.09
 set m5_strap_width 0.12
 set m6_strap_width 0.288

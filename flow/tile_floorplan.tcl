@@ -79,8 +79,8 @@ proc make_floorplan {width} {
 # Utilization is the cell area with taps over the L-shaped area,
 # 80 W - (W/4) x 20 = 75 W um2. The routed tile aims at 58% with a reserve
 # of cells for placement repair, the clock tree and later repair, so
-# W = (1 + reserve) (cells + taps) / (0.58 x 75 um), rounded up so that W/4
-# falls on the site grid. The taps follow the
+# W = (1 + reserve) (cells + taps) / (0.58 x 75 um), rounded to the width
+# grid, on which W/4 falls on the site grid too. The taps follow the
 # width, so the floorplan is made again until the width stands.
 set shape_height [expr {$die_height - $notch_width_share * $notch_height}]
 set tap_area 0.0
@@ -88,9 +88,9 @@ set width 0.0
 for {set pass 1} {$pass <= 4} {incr pass} {
   set needed [expr {(1.0 + $growth_reserve) * ($scan_area + $tap_area)}]
   set exact [expr {$needed / ($target_utilization * $shape_height)}]
-  set steps [expr {int(ceil($exact / $width_grid - 1e-9))}]
+  set steps [expr {round($exact / $width_grid)}]
   set new_width [expr {$steps * round($width_grid * $dbu) / double($dbu)}]
-  puts [format "Width pass %d: (1 + %.2f) x (%.1f + %.1f taps) / (%.2f x %.1f) = %.3f um, rounded to %.3f um" \
+  puts [format "Width pass %d: (1 + %.4f) x (%.1f + %.1f taps) / (%.2f x %.1f) = %.3f um, rounded to %.3f um" \
     $pass $growth_reserve $scan_area $tap_area $target_utilization $shape_height $exact $new_width]
   if {$new_width == $width} {
     break
