@@ -26,10 +26,11 @@ TILE_SDC_FILES := constraints/rce_tile.sdc constraints/rce_tile_func.sdc constra
 TILE_GDS_CELLS = $(foreach vt,$(TILE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_ABSTRACT := $(TILE)/views/rce_tile.lef
 
-.PHONY: cts-tile route-tile finish-tile
+.PHONY: cts-tile route-tile eco-tile finish-tile
 tile: finish-tile
 cts-tile: $(TILE)/6_cts.odb
 route-tile: $(TILE)/7_route.odb
+eco-tile: $(TILE)/7_1_eco.odb
 finish-tile: $(TILE)/8_finish.gds $(TILE_ABSTRACT)
 
 $(TILE)/6_cts.stamp: $(TILE)/5_place.odb FORCE
@@ -44,11 +45,20 @@ $(TILE)/7_route.stamp: $(TILE)/6_cts.odb FORCE
 $(TILE)/7_route.odb: $(TILE)/7_route.stamp
 	$(call tile_stage,flow/route.tcl,$(TILE)/6_cts.odb,7_route)
 
-$(TILE)/8_finish.stamp: $(TILE)/7_route.odb FORCE
+# Repair on the extracted wires, and route the changed nets again
+$(TILE)/7_1_eco.stamp: $(TILE)/7_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/eco_figures.tcl flow/stage_report.tcl tools/layout_hooks.tcl $(TILE_FLOW),$(TILE_SETTINGS))
+
+$(TILE)/7_1_eco.odb: $(TILE)/7_1_eco.stamp
+	$(call tile_stage,flow/eco.tcl,$(TILE)/7_route.odb,7_1_eco)
+
+$(TILE)/7_1_eco.def: $(TILE)/7_1_eco.odb
+
+$(TILE)/8_finish.stamp: $(TILE)/7_1_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/stage_report.tcl $(TILE_FLOW),$(TILE_SETTINGS))
 
 $(TILE)/8_finish.odb: $(TILE)/8_finish.stamp
-	$(call tile_stage,flow/finish.tcl,$(TILE)/7_route.odb,8_finish)
+	$(call tile_stage,flow/finish.tcl,$(TILE)/7_1_eco.odb,8_finish)
 
 $(TILE)/8_finish.def $(TILE)/8_finish.v $(TILE)/8_finish.spef: $(TILE)/8_finish.odb
 

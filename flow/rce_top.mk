@@ -171,9 +171,10 @@ TILE_GDS := $(TILE)/8_finish.gds
 # cells in the GDS: black boxes of their LEF's size.
 TOP_GDS_EMPTY := fakeram.*
 
-.PHONY: cts-top route-top finish-top check-top-final
+.PHONY: cts-top route-top eco-top finish-top check-top-final
 cts-top: $(TOP_BUILD)/6_cts.odb
 route-top: $(TOP_BUILD)/7_route.odb
+eco-top: $(TOP_BUILD)/7_1_eco.odb
 finish-top: $(TOP_BUILD)/8_finish.gds check-top-final
 
 $(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_place.odb FORCE
@@ -188,11 +189,20 @@ $(TOP_BUILD)/7_route.stamp: $(TOP_BUILD)/6_cts.odb FORCE
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 	$(call top_stage,flow/top_route.tcl,$(TOP_BUILD)/6_cts.odb,7_route)
 
-$(TOP_BUILD)/8_finish.stamp: $(TOP_BUILD)/7_route.odb FORCE
+# Repair on the extracted wires, and route the changed nets again
+$(TOP_BUILD)/7_1_eco.stamp: $(TOP_BUILD)/7_route.odb FORCE
+	$(call stamp,$< flow/top_eco.tcl flow/eco_figures.tcl $(TOP_STAGE_REPORT) $(TOP_HOOKS) $(TOP_FLOW),$(TOP_SETTINGS))
+
+$(TOP_BUILD)/7_1_eco.odb: $(TOP_BUILD)/7_1_eco.stamp
+	$(call top_stage,flow/top_eco.tcl,$(TOP_BUILD)/7_route.odb,7_1_eco)
+
+$(TOP_BUILD)/7_1_eco.def: $(TOP_BUILD)/7_1_eco.odb
+
+$(TOP_BUILD)/8_finish.stamp: $(TOP_BUILD)/7_1_eco.odb FORCE
 	$(call stamp,$< flow/top_finish.tcl $(TOP_STAGE_REPORT) $(TOP_HOOKS) $(TOP_FLOW),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/8_finish.odb: $(TOP_BUILD)/8_finish.stamp
-	$(call top_stage,flow/top_finish.tcl,$(TOP_BUILD)/7_route.odb,8_finish)
+	$(call top_stage,flow/top_finish.tcl,$(TOP_BUILD)/7_1_eco.odb,8_finish)
 
 $(TOP_BUILD)/8_finish.def $(TOP_BUILD)/8_finish.v $(TOP_BUILD)/8_finish.spef: $(TOP_BUILD)/8_finish.odb
 
