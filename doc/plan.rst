@@ -461,3 +461,43 @@ are a pin, a buffer and a flop.
    * - Tile inputs and outputs (inside the tile)
      - 545 ps (60%)
      - 337 ps (40% less uncertainty)
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Each level is repaired after the clock tree and on the global routes, and
+once more after detailed routing in its ECO stage (``7_1_eco``), on the
+extracted wires at both corners. The margins are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, before routing
+     - Hold, before routing
+     - Setup, ECO
+     - Hold, ECO
+   * - Tile
+     - 0
+     - 10
+     - 0
+     - 10
+   * - Top
+     - 10
+     - 3
+     - 0
+     - 5
+
+The ECO stage times setup on the final wires, which the sign-off read
+better still (by 74 ps on the tile in run R006 and by 5 ps on the top in
+run R010), so it keeps no setup margin.
+
+The tile's sign-off matched its hold of 10 ps within 0.1 ps. The margin is
+kept because hold inside a block can read 4 to 6 ps worse in the top's flat
+timing than in the block alone.
+
+At the top, the ends that the flow held at 3.0 ps in run R010 read 0.5 ps
+in the sign-off at FF. With the ECO's 5 ps the same layout read 2.2 ps, so
+the sign-off reads up to 2.9 ps less than the flow there. The 2 ps more
+took 5,463 hold buffers in the ECO, against 3,193 at 3 ps, and 1.1% more
+cell area.

@@ -117,6 +117,7 @@ passed 14 of 14 steps. Other targets:
 | `make tile-views` | Tile LEF and Liberty views for the top |
 | `make top` | Top through routing and GDS, in `build/rce_top/`, with its hand-off views |
 | `make top-views` | The top's abstract and its SS, TT and FF timing views, in `build/rce_top/handoff/` |
+| `make eco-tile`, `make eco-top` | A level through its ECO stage, the repair of the extracted routed wires (`7_1_eco.odb`), with the figures before and after in `reports/7_1_eco_changes.txt` |
 | `make signoff` | Both levels to GDS, the sign-off of each, and the project's routed checks |
 | `make check-flat-timing` | Flat timing of the top with the tiles' netlists and parasitics, each mode at SS and FF, from the sign-off runs' outputs |
 | `make check-top-clock`, `make ci-tile-clock` | Insertion delay and skew of each clock on the routed levels |
