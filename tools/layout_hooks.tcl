@@ -21,9 +21,11 @@ proc hook_repair_settings {} {
 # Options of hold repair on the extracted wires
 # Where a longer path would break setup, hold repair aims at 0 alone, and
 # extraction after routing moves such an end by a picosecond or two. These
-# ends are aimed past the margin as well.
+# ends are aimed past the margin as well. Only the ends that miss the margin
+# are repaired: hold repair otherwise also pads ends that meet it, which on
+# the routed tile took 239 buffers where 4 ends missed.
 proc hook_hold_options {margin} {
-  return [list -hold_beyond $margin]
+  return [list -hold_beyond $margin -hold_missed_only]
 }
 
 # Extract the routed wires for the timer
