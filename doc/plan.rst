@@ -497,7 +497,7 @@ kept because hold inside a block can read 4 to 6 ps worse in the top's flat
 timing than in the block alone.
 
 At the top, the ends that the flow held at 3.0 ps in run R010 read 0.5 ps
-in the sign-off at FF. With the ECO's 5 ps the same layout read 2.2 ps, so
-the sign-off reads up to 2.9 ps less than the flow there. The 2 ps more
-took 5,463 hold buffers in the ECO, against 3,193 at 3 ps, and 1.1% more
+in the sign-off at FF. With the ECO's 5 ps the same layout read 1.9 ps, so
+the sign-off reads up to 3.1 ps less than the flow there. The 2 ps more
+took 5,402 hold buffers in the ECO, against 3,193 at 3 ps, and 1.0% more
 cell area.

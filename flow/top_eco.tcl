@@ -17,7 +17,7 @@ hook_repair_settings
 # better than the flow in run R010, so it needs no margin.
 # Hold is aimed 5 ps past 0 at every corner. The ends that the flow held at
 # 3.0 ps in run R010 read 0.5 ps at sign-off (FF), and at 5 ps the same
-# layout read 2.2 ps, so sign-off reads up to 2.9 ps less than the flow.
+# layout read 1.9 ps, so sign-off reads up to 3.1 ps less than the flow.
 set eco_setup_margin 0
 set eco_hold_margin 5
 set eco_rounds 3
