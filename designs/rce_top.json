@@ -97,15 +97,15 @@
       "+test=workload",
       "+test=mixed +seed=2",
       "+test=config +seed=3",
-      "+test=stalls +seed=4",
       "+test=ends +seed=5",
       "+test=indel +seed=6",
-      "+test=pages +seed=7",
       "+test=core_reset +seed=8",
       "+test=fabric_reset +seed=9",
       "+test=all_resets +seed=10",
       "+test=mbist",
-      "+test=mbist_fault +drdf_inst=u_ref_arb0 +drdf_addr=5 +drdf_reads=3"
+      "+test=mbist_fault +drdf_inst=u_pending_arb +drdf_addr=63 +drdf_reads=4",
+      "+test=mbist_fault +drdf_inst=u_ref_arb0 +drdf_addr=5 +drdf_reads=3",
+      "+test=mbist_fault +drdf_inst=u_traceback1.sram[1] +drdf_addr=130 +drdf_reads=2"
     ]
   },
   "spec": "doc/interface.rst",

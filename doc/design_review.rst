@@ -23,7 +23,7 @@ folder under ``tests/cases`` or the layout run that covers it.
      - high
      - Such a window is read as two bursts, both counted as outstanding,
        and joined in the realigner
-     - ``+test=pages`` (case ``page_ends``); the bench's AXI slave asserts
+     - ``+test=ends`` (case ``page_ends``); the bench's AXI slave asserts
        that no burst crosses 4 KB in every run
    * - DR-2
      - 16 outstanding bursts hold 1,448 credit-cycles per segment at a

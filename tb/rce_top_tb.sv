@@ -808,24 +808,64 @@ module rce_top_tb;
     run_traffic("smoke");
   endtask
 
+  // MBIST_STATUS index of the SRAM that +drdf_inst names, or -1
+  function automatic int fault_sram(string name);
+    case (name)
+      "u_pending_arb": return 0;
+      "u_ref_arb0": return 1;
+      "u_ref_arb1": return 2;
+      "u_traceback0.sram[0]": return 3;
+      "u_traceback0.sram[1]": return 4;
+      "u_traceback1.sram[0]": return 5;
+      "u_traceback1.sram[1]": return 6;
+      default: return -1;
+    endcase
+  endfunction
+
+  // A run with every SRAM must fail on the faulty one alone. A second run
+  // with that SRAM masked off must pass.
   task automatic test_mbist_fault();
     logic [15:0] status;
     logic [7:0] previous;
+    logic [6:0] expected;
+    logic [6:0] mask;
+    string name;
     int faulty;
 
-    faulty = setting("fail_sram", 1);
+    name = "";
+    void'($value$plusargs("drdf_inst=%s", name));
+    faulty = fault_sram(name);
+    if (faulty < 0) begin
+      abort($sformatf("+drdf_inst=%s names none of the seven SRAMs", name));
+    end
+    expected = 7'(1 << faulty);
     power_on();
     tap_idle();
-    $display("MBIST run with a planted fault, SRAM %0d must fail", faulty);
+
+    // run on all seven
+    $display("MBIST run with a planted fault in %s, SRAM %0d must fail", name, faulty);
     mbist_write(MBIST_RUN_ALL, previous);
     mbist_wait(status);
     if (status[2] !== 1'b0) begin
       miss($sformatf("MBIST passed with a planted fault: status %h", status));
     end
-    if (status[9:3] !== 7'(1 << faulty)) begin
-      miss($sformatf("MBIST fail bits %b, expected %b", status[9:3], 7'(1 << faulty)));
+    if (status[9:3] !== expected) begin
+      miss($sformatf("MBIST fail bits %b, expected %b", status[9:3], expected));
     end
     mbist_write(8'h00, previous);
+
+    // run without the faulty SRAM
+    mask = ~expected;
+    $display("MBIST run with SRAM %0d masked off, mask %b", faulty, mask);
+    mbist_write({mask, 1'b1}, previous);
+    mbist_wait(status);
+    if (status[2] !== 1'b1 || status[9:3] !== 7'd0) begin
+      miss($sformatf("MBIST failed with the faulty SRAM masked off: status %h", status));
+    end
+    mbist_write(8'h00, previous);
+    if (previous !== {mask, 1'b1}) begin
+      miss($sformatf("MBIST_CTRL read back %h, expected %h", previous, {mask, 1'b1}));
+    end
   endtask
 
   initial begin
@@ -843,12 +883,16 @@ module rce_top_tb;
 
     case (test_name)
       "workload": test_workload();
-      "mixed": test_plain("mixed_lengths", 64, 0, 0, 10, 10, 4);
+      "mixed": begin
+        test_plain("mixed_lengths", 64, 0, 0, 10, 10, 4);
+        test_plain("mixed_lengths", 160, 30, 30, 20, 30, 60);
+      end
       "config": test_plain("config_change", 64, 0, 0, 5, 0, 1);
       "stalls": test_plain("mixed_lengths", 160, 30, 30, 20, 30, 60);
       "ends": begin
         test_plain("ref_ends_errors", 64, 0, 0, 0, 5, 2);
         run_next_case("window_before");
+        test_plain("page_ends", 64, 10, 10, 0, 0, 1);
       end
       "indel": begin
         test_plain("indel_edge", 64, 0, 0, 0, 0, 1);
