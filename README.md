@@ -138,7 +138,7 @@ Make `build/` a link to a folder with room (about 5 GB), for example
 | `flow/` | Layout scripts, one a stage, and their settings |
 | `tools/` | Everything that names the tools: make include, synthesis script, equivalence script, versions |
 | `checks/` | The project's own checks: floorplan, scan chains and shift, SLVT, unknown outputs after reset, clock trees, flat timing, IR at each tile placement, and their self-test |
-| `signoff/` | Sign-off configuration of both levels, locked limits and the pending list |
+| `signoff/` | Sign-off configuration of both levels, locked limits, the pending list, and the planted faults (deliberate test bugs) in `signoff/faults/` |
 | `designs/` | Design descriptions that the sign-off reads |
 | `doc/` | Plan, interface, integration notes and the design review |
 | `runs/` | Table of runs and a record of each run that decided something |
