@@ -383,6 +383,45 @@ random others, so every segment has 16 candidates and aligns.
     return case
 
 
+# Case peak: the peak load, with every window whole and in one burst
+def case_peak():
+    case = Case("peak", 1012, """
+Peak load for power: 160 reads of 108 bases, each sampled at its own random
+place in a 64k-base reference with up to three substitutions and at most one
+indel of one to three bases, so no two reads share bases. Every bucket that a
+read touches holds four entries, the read's own position among random others,
+so every segment has 16 candidates, 15 of them unrelated to the read, and
+every segment aligns and goes through traceback. Every window lies whole
+inside the reference and inside one 4 KB page, so each candidate is one burst
+of more than one beat.
+""")
+    reference = case.add_reference(REF_MAIN, 65536)
+    case.clear_index(INDEX_MAIN, 12)
+    case.configure(ref_length=65536, index_base=INDEX_MAIN, ref_base=REF_MAIN)
+    page = 4096 * 4
+    reach = 108 + rm.BAND_WIDTH + case.config.band_offset + 8
+
+    # Draw a start whose windows stay inside the reference and one page
+    def whole_start():
+        while True:
+            start = case.rng.randrange(reach, 65536 - 2 * reach)
+            if (start - reach) // page == (start + reach) // page:
+                return start
+
+    def whole_window(p):
+        return whole_start() + p + case.config.band_offset
+
+    for _ in range(160):
+        indels = ()
+        if case.rng.random() < 0.5:
+            size = case.rng.choice([-3, -2, -1, 1, 2, 3])
+            indels = ((case.rng.randrange(20, 90), size),)
+        start = whole_start()
+        bases, positions = case.sample(reference, start, 108, case.rng.randrange(4), indels)
+        case.index_read(case.send_read(bases), positions, others=whole_window)
+    return case
+
+
 # Case smoke: six short reads with records of every kind
 def case_smoke():
     case = Case("smoke", 1002, """
@@ -749,6 +788,7 @@ consecutive copies, which reach both traceback lanes.
 
 CASES = {
     "workload": case_workload,
+    "peak": case_peak,
     "smoke": case_smoke,
     "mixed_lengths": case_mixed_lengths,
     "config_change": case_config_change,
@@ -774,6 +814,10 @@ def check_coverage(name, stats):
         need(stats["records"] == 160 and kinds[0] == 160, "every record aligned")
         need(stats["full segments"] == 160, "16 candidates in every segment")
         need(stats["lane cycles"] // 2 <= 21000, "at most 21k scoring cycles, to keep the bench short")
+    if name == "peak":
+        need(stats["records"] == 160 and kinds[0] == 160, "every record aligned")
+        need(stats["full segments"] == 160, "16 candidates in every segment")
+        need(stats["split windows"] == 0 and stats["windows past ref_length"] == 0, "whole windows in one burst")
     if name == "smoke":
         need(all(count > 0 for count in kinds), "every kind")
     if name == "mixed_lengths":
