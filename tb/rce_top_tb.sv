@@ -594,6 +594,77 @@ module rce_top_tb;
     end
   endtask
 
+  // AXI reads by kind: index buckets are one beat, candidate windows longer
+  int index_reads = 0;
+  int window_reads = 0;
+
+  always @(posedge fabric_clk) begin
+    if (fabric_rst_n && m_axi_arvalid && m_axi_arready) begin
+      if (m_axi_arlen == 8'd0) begin
+        index_reads++;
+      end else begin
+        window_reads++;
+      end
+    end
+  end
+
+  // Peak load for power: all 32 lanes scoring unrelated reads back to back,
+  // and every segment through traceback. The sign-off takes the activity
+  // between two record headers, where the pipeline is full.
+  task automatic test_peak();
+    int first;
+    int last;
+    int lanes;
+    int candidate_cycles;
+    int windows;
+    longint cycles;
+    longint from_cycle;
+    real from_ns;
+    real to_ns;
+    real busy_pct;
+
+    configure_traffic(64, 0, 0, 0, 0, 1);
+    first = setting("peak_first", 20);
+    last = setting("peak_last", 140);
+    fork
+      run_case("peak");
+      begin
+        while (u_monitor.records < first) begin
+          @(posedge core_clk);
+        end
+        from_ns = $realtime;
+        from_cycle = core_cycle;
+        windows = window_reads;
+        while (u_monitor.records < last) begin
+          @(posedge core_clk);
+        end
+        to_ns = $realtime;
+        cycles = core_cycle - from_cycle;
+        windows = window_reads - windows;
+      end
+    join
+
+    // lane share from the candidate windows read in the steady part
+    lanes = rce_pkg::TILES * rce_pkg::LANES_PER_TILE;
+    candidate_cycles = 2 * rce_pkg::SEG_MAX + rce_pkg::BAND_WIDTH;
+    busy_pct = 100.0 * real'(windows) * real'(candidate_cycles) / (real'(lanes) * real'(cycles));
+    $display("peak: records %0d to %0d from %0.1f to %0.1f ns, %0d core cycles, %0.2f a record",
+             first, last, from_ns, to_ns, cycles, real'(cycles) / real'(last - first));
+    $display("peak: %0d index reads and %0d candidate windows in all, %0d windows in the steady part",
+             index_reads, window_reads, windows);
+    $display("peak: %0d lanes scoring %0.1f%% of the cycles at %0d cycles a candidate", lanes, busy_pct, candidate_cycles);
+    $display("FIGURE peak_from_ns %0d", int'($ceil(from_ns)));
+    $display("FIGURE peak_to_ns %0d", int'($floor(to_ns)));
+    $display("FIGURE peak_lanes_busy_pct %0.1f", busy_pct);
+    if (window_reads != rce_pkg::CANDIDATES * u_monitor.records) begin
+      miss($sformatf("%0d candidate windows for %0d records, expected %0d a record",
+                     window_reads, u_monitor.records, rce_pkg::CANDIDATES));
+    end
+    if (busy_pct < 95.0) begin
+      miss($sformatf("lanes scoring only %0.1f%% of the steady part", busy_pct));
+    end
+  endtask
+
   task automatic test_plain(string name, int latency, int ar_stall, int r_stall, int gap, int backpressure, int stall_max);
     configure_traffic(latency, ar_stall, r_stall, gap, backpressure, stall_max);
     run_case(name);
@@ -843,6 +914,7 @@ module rce_top_tb;
 
     case (test_name)
       "workload": test_workload();
+      "peak": test_peak();
       "mixed": test_plain("mixed_lengths", 64, 0, 0, 10, 10, 4);
       "config": test_plain("config_change", 64, 0, 0, 5, 0, 1);
       "stalls": test_plain("mixed_lengths", 160, 30, 30, 20, 30, 60);
