@@ -56,8 +56,9 @@ def read_top(path):
 
 
 def read_voltages(folder, supply):
-    """Each tile's worst drop per rail in mV from the top sign-off's voltage files"""
+    """Each tile's worst drop and the worst drop anywhere, per rail in mV, from the top sign-off's voltage files"""
     drops = {rail: {} for rail in RAILS}
+    anywhere = {}
     for rail in RAILS:
         path = os.path.join(folder, f"{rail}.voltage.csv")
         with open(path) as handle:
@@ -70,15 +71,34 @@ def read_voltages(folder, supply):
                 if len(fields) != len(header):
                     raise ParseError(f"{path} line {number}: cannot read: {line.strip()}")
                 rows += 1
+                volts = float(fields[-1])
+                drop = 1e3 * volts if rail == "VSS" else supply - 1e3 * volts
+                anywhere[rail] = max(drop, anywhere.get(rail, 0.0))
                 match = re.match(r"^(u_tile\d+)$", fields[0])
                 if not match:
                     continue
-                volts = float(fields[-1])
-                drop = 1e3 * volts if rail == "VSS" else supply - 1e3 * volts
                 tile = match.group(1)
                 drops[rail][tile] = max(drop, drops[rail].get(tile, 0.0))
-        print(f"read {path}: {rows} pins, {len(drops[rail])} tiles")
-    return drops
+        if not rows:
+            raise ParseError(f"{path} holds no pin")
+        print(f"read {path}: {rows} pins, {len(drops[rail])} tiles, worst {anywhere[rail]:.2f} mV anywhere")
+    return drops, anywhere
+
+
+def read_workload(path, workload):
+    """Power and the bench run that it comes from, from a sign-off report; the run must be the given one"""
+    with open(path) as handle:
+        report = json.load(handle)
+    power = report.get("checks", {}).get("power")
+    if not power or "power_mw" not in report.get("figures", {}):
+        raise ValueError(f"{path} has no power figure (checks run: {', '.join(sorted(report.get('checks', {}))) or 'none'})")
+    total = next((item["text"] for item in power.get("items", []) if item.get("name") == "total"), "")
+    match = re.search(r"on the run (\S+?),", total)
+    if not match:
+        raise ValueError(f"{path} does not name the power's bench run: {total or 'no total'}")
+    print(f"sign-off report {path}: verdict {report.get('verdict')}, {report['figures']['power_mw']:.2f} mW "
+          f"on the run {match.group(1)}")
+    return match.group(1) == workload, match.group(1)
 
 
 def read_signoff(path):
@@ -133,11 +153,14 @@ def main():
     parser = argparse.ArgumentParser(description="Add the top's drop at each tile's pins to the tile's own drop "
                                      "and judge each placement against the specification's limit.")
     top_source = parser.add_mutually_exclusive_group(required=True)
-    top_source.add_argument("--top-report", help="the top's own drop report (reports/ir.txt)")
+    top_source.add_argument("--top-report", help="the top's own drop report (reports/ir.txt), an estimate")
     top_source.add_argument("--top-voltages", help="the ir folder of the top's sign-off run, with VDD.voltage.csv "
                             "and VSS.voltage.csv at the workload's power")
+    parser.add_argument("--top-signoff", help="report.json of the top's sign-off run, with --top-voltages "
+                        "(default: beside the ir folder)")
+    parser.add_argument("--workload", default="test=peak", help="the bench run of the peak load")
     parser.add_argument("--supply", type=float, default=700.0, help="supply in mV, with --top-voltages")
-    parser.add_argument("--top-def", help="the top's DEF, for the tiles' orientations")
+    parser.add_argument("--top-def", required=True, help="the top's DEF, for the tiles' orientations")
     tile = parser.add_mutually_exclusive_group(required=True)
     tile.add_argument("--tile-signoff", help="report.json of the tile's sign-off run with its ir check")
     tile.add_argument("--tile-db", help="the tile's database, analyzed here")
@@ -149,26 +172,30 @@ def main():
 
     def body():
         verdict = Verdict(name)
+        anywhere = {}
         if args.top_report:
             print(f"read top drop report {args.top_report}")
             supply, top = read_top(args.top_report)
             top_source = args.top_report
         else:
             supply = args.supply
-            top = read_voltages(args.top_voltages, supply)
+            top, anywhere = read_voltages(args.top_voltages, supply)
             top_source = args.top_voltages
+            report = args.top_signoff or os.path.join(os.path.dirname(os.path.abspath(args.top_voltages)), "report.json")
+            peak, run = read_workload(report, args.workload)
+            verdict.require(peak, f"the top's drop rests on the run {run}, not on the peak load {args.workload}")
         print(f"supply {supply:.0f} mV, limit {LIMIT_PCT}% ({supply * LIMIT_PCT / 100:.2f} mV) at {PEAK_SCALE} "
               f"times peak power")
-        orientations = {}
-        if args.top_def:
-            print(f"read top DEF {args.top_def}")
-            orientations = read_orientations(args.top_def)
-            if args.top_report and os.path.getmtime(args.top_report) < os.path.getmtime(args.top_def):
-                print(f"  note: {args.top_report} is older than {args.top_def}")
+        print(f"read top DEF {args.top_def}")
+        orientations = read_orientations(args.top_def)
+        if args.top_report and os.path.getmtime(args.top_report) < os.path.getmtime(args.top_def):
+            print(f"  note: {args.top_report} is older than {args.top_def}")
 
         # Take the tile's own drop
         if args.tile_signoff:
             tile_mv = {rail: pct * supply / 100 for rail, pct in read_signoff(args.tile_signoff).items()}
+            peak, run = read_workload(args.tile_signoff, args.workload)
+            verdict.require(peak, f"the tile's drop rests on the run {run}, not on the peak load {args.workload}")
             source = "the tile's sign-off, worst rail for both"
         else:
             if not args.pnr:
@@ -180,25 +207,41 @@ def main():
 
         # Judge each placement on each rail
         tiles = [f"u_tile{index}" for index in range(PACKAGE["TILES"])]
-        print(f"{'tile':8s} {'orient':6s} {'rail':4s} {'top mV':>7s} {'tile mV':>8s} {'peak mV':>8s} "
-              f"{'x1.25 mV':>9s} {'%':>6s}")
-        worst = 0.0
-        for rail in RAILS:
-            for placement in tiles:
+        print(f"drop at {PEAK_SCALE} times peak power, the top's at the tile's pins plus the tile's own, in mV:")
+        print(f"{'tile':8s} {'orient':6s} {'mirrored':8s}  " +
+              "  ".join(f"{rail + ' top':>7s} {'tile':>6s} {'x1.25':>6s} {'%':>5s}" for rail in RAILS) +
+              f"  {'limit':>5s}  result")
+        worst = (0.0, "", "")
+        for placement in tiles:
+            orient = orientations.get(placement)
+            verdict.require(orient is not None, f"{args.top_def} has no placement for {placement}")
+            cells = []
+            faults = []
+            for rail in RAILS:
                 if placement not in top[rail]:
                     verdict.fault(f"{top_source} gives no {rail} drop for {placement}")
+                    cells.append(f"{'-':>7s} {'-':>6s} {'-':>6s} {'-':>5s}")
+                    faults.append(rail)
                     continue
-                peak = top[rail][placement] + tile_mv[rail]
-                scaled = PEAK_SCALE * peak
+                scaled = PEAK_SCALE * (top[rail][placement] + tile_mv[rail])
                 percent = 100 * scaled / supply
-                worst = max(worst, percent)
-                print(f"{placement:8s} {orientations.get(placement, '-'):6s} {rail:4s} {top[rail][placement]:7.2f} "
-                      f"{tile_mv[rail]:8.3f} {peak:8.2f} {scaled:9.2f} {percent:6.2f}")
-                verdict.require(percent <= LIMIT_PCT, f"{placement} {rail}: {scaled:.2f} mV at {PEAK_SCALE} times "
-                                f"peak power is {percent:.2f}% of {supply:.0f} mV, over {LIMIT_PCT}%")
+                worst = max(worst, (percent, placement, rail))
+                cells.append(f"{top[rail][placement]:7.2f} {tile_mv[rail]:6.3f} {scaled:6.2f} {percent:5.2f}")
+                if not verdict.require(percent <= LIMIT_PCT, f"{placement} {rail}: {scaled:.2f} mV at {PEAK_SCALE} "
+                                       f"times peak power is {percent:.2f}% of {supply:.0f} mV, over {LIMIT_PCT}%"):
+                    faults.append(rail)
+            mirrored = "-" if orient is None else ("yes" if orient.startswith("F") else "no")
+            print(f"{placement:8s} {orient or '-':6s} {mirrored:8s}  " + "  ".join(cells) +
+                  f"  {LIMIT_PCT:4.1f}%  {'FAIL ' + ' '.join(faults) if faults else 'pass'}")
+        for rail in RAILS:
             extra = sorted(set(top[rail]) - set(tiles))
             verdict.require(not extra, f"{top_source} names tiles beyond the package's: {', '.join(extra)}")
-        print(f"worst placement: {worst:.2f}% of the supply, limit {LIMIT_PCT}%")
+        print(f"worst placement: {worst[1]} {worst[2]}, {worst[0]:.2f}% of the supply, limit {LIMIT_PCT}%")
+        for rail in RAILS:
+            if rail in anywhere:
+                bound = 100 * PEAK_SCALE * (anywhere[rail] + tile_mv[rail]) / supply
+                print(f"bound {rail}: the top's worst drop anywhere, {anywhere[rail]:.2f} mV, plus the tile's own "
+                      f"at {PEAK_SCALE} times is {bound:.2f}%")
         return verdict
 
     return run(name, body)

@@ -253,7 +253,7 @@ if [ -n "$PNR_RUN" ]; then
 fi
 
 echo "== IR drop at the tile placements"
-IR=(python3 $CHECKS/ir_placements.py)
+IR=(python3 $CHECKS/ir_placements.py --top-def "$LAYOUTS/rce_top.def")
 {
   for rail in VDD VSS; do
     echo "$rail: worst drop 6.00 mV (0.86% of 700 mV), budget 13.30 mV: met"
@@ -262,7 +262,12 @@ IR=(python3 $CHECKS/ir_placements.py)
     done
   done
 } > "$WORK/ir.txt"
-printf '{"verdict": "PASS", "figures": {"ir_drop_pct": 0.45, "ir_drop_mv": 3.15}, "checks": {}}\n' > "$WORK/tile_report.json"
+
+# Write a sign-off report with an IR figure and the power of a bench run
+signoff_report() {
+  printf '{"verdict": "PASS", "figures": {"ir_drop_pct": %s, "power_mw": 10.0}, "checks": {"power": {"items": [{"name": "total", "text": "10.0 mW on the run %s, mode func, corner TT"}], "notes": []}}}\n' "$2" "$3" > "$1"
+}
+signoff_report "$WORK/tile_report.json" 0.45 test=peak
 expect PASS "" ir_small "${IR[@]}" --top-report "$WORK/ir.txt" --tile-signoff "$WORK/tile_report.json"
 sed 's/u_tile5: 4.05 mV at its pins, 2 VSS/u_tile5: 14.05 mV at its pins, 2 VSS/' "$WORK/ir.txt" > "$WORK/ir_high.txt"
 expect FAIL "u_tile5 VSS: 21.50 mV at 1.25 times peak power is 3.07% of 700 mV, over 3.0%" ir_high \
@@ -273,6 +278,9 @@ expect FAIL "gives no VDD drop for u_tile7" ir_missing_tile "${IR[@]}" --top-rep
 printf '{"verdict": "FAIL", "figures": {}, "checks": {}}\n' > "$WORK/tile_report_no_ir.json"
 expect FAIL "has no figure ir_drop_pct" ir_no_tile_figure "${IR[@]}" --top-report "$WORK/ir.txt" \
   --tile-signoff "$WORK/tile_report_no_ir.json"
+grep -v "u_tile3 " "$LAYOUTS/rce_top.def" > "$WORK/ir_no_tile3.def"
+expect FAIL "has no placement for u_tile3" ir_missing_placement "${IR[@]}" --top-def "$WORK/ir_no_tile3.def" \
+  --top-report "$WORK/ir.txt" --tile-signoff "$WORK/tile_report.json"
 mkdir -p "$WORK/ir_voltages"
 for rail in VDD VSS; do
   {
@@ -283,21 +291,34 @@ for rail in VDD VSS; do
     done
   } > "$WORK/ir_voltages/$rail.voltage.csv"
 done
-expect PASS "" ir_voltages_small "${IR[@]}" --top-voltages "$WORK/ir_voltages" --tile-signoff "$WORK/tile_report.json"
+signoff_report "$WORK/top_report.json" 1.2 test=peak
+expect PASS "" ir_voltages_small "${IR[@]}" --top-voltages "$WORK/ir_voltages" --top-signoff "$WORK/top_report.json" \
+  --tile-signoff "$WORK/tile_report.json"
+signoff_report "$WORK/top_report_workload.json" 1.2 test=workload
+expect FAIL "rests on the run test=workload, not on the peak load test=peak" ir_not_peak "${IR[@]}" \
+  --top-voltages "$WORK/ir_voltages" --top-signoff "$WORK/top_report_workload.json" --tile-signoff "$WORK/tile_report.json"
+printf '{"verdict": "PARTIAL", "figures": {"ir_drop_pct": 1.2}, "checks": {}}\n' > "$WORK/top_report_no_power.json"
+expect FAIL "has no power figure" ir_no_power "${IR[@]}" --top-voltages "$WORK/ir_voltages" \
+  --top-signoff "$WORK/top_report_no_power.json" --tile-signoff "$WORK/tile_report.json"
+mkdir -p "$WORK/ir_voltages_one_rail"
+cp "$WORK/ir_voltages/VDD.voltage.csv" "$WORK/ir_voltages_one_rail/"
+expect FAIL "VSS.voltage.csv" ir_voltages_no_vss "${IR[@]}" --top-voltages "$WORK/ir_voltages_one_rail" \
+  --top-signoff "$WORK/top_report.json" --tile-signoff "$WORK/tile_report.json"
 mkdir -p "$WORK/ir_voltages_high"
 cp "$WORK/ir_voltages/VSS.voltage.csv" "$WORK/ir_voltages_high/"
 sed 's/^u_tile6,VDD,M1,40.0,40.0,0.696$/u_tile6,VDD,M1,40.0,40.0,0.681/' "$WORK/ir_voltages/VDD.voltage.csv" \
   > "$WORK/ir_voltages_high/VDD.voltage.csv"
 expect FAIL "u_tile6 VDD: 27.69 mV at 1.25 times peak power is 3.96% of 700 mV, over 3.0%" ir_voltages_high \
-  "${IR[@]}" --top-voltages "$WORK/ir_voltages_high" --tile-signoff "$WORK/tile_report.json"
+  "${IR[@]}" --top-voltages "$WORK/ir_voltages_high" --top-signoff "$WORK/top_report.json" \
+  --tile-signoff "$WORK/tile_report.json"
 mkdir -p "$WORK/ir_voltages_bad"
 cp "$WORK/ir_voltages/VSS.voltage.csv" "$WORK/ir_voltages_bad/"
 printf 'Instance,Voltage\nu_tile0\n' > "$WORK/ir_voltages_bad/VDD.voltage.csv"
 expect FAIL "cannot read" ir_voltages_unreadable "${IR[@]}" --top-voltages "$WORK/ir_voltages_bad" \
-  --tile-signoff "$WORK/tile_report.json"
-if [ -n "$PNR_RUN" ] && [ -f "$TOP_IR_REPORT" ] && [ -f "$TILE_PLACED_DB" ]; then
-  expect PASS "" ir_real env "TT_LIBS=$(corner_libs TT)" "${IR[@]}" --top-report "$TOP_IR_REPORT" \
-    --tile-db "$TILE_PLACED_DB" --pnr "$PNR_RUN" --work "$WORK/ir_real"
+  --top-signoff "$WORK/top_report.json" --tile-signoff "$WORK/tile_report.json"
+if [ -n "$PNR_RUN" ] && [ -f "$TOP_IR_REPORT" ] && [ -f "$TILE_PLACED_DB" ] && [ -n "$TOP_DEF" ]; then
+  expect PASS "" ir_real env "TT_LIBS=$(corner_libs TT)" python3 $CHECKS/ir_placements.py --top-def "$TOP_DEF" \
+    --top-report "$TOP_IR_REPORT" --tile-db "$TILE_PLACED_DB" --pnr "$PNR_RUN" --work "$WORK/ir_real"
 fi
 
 echo "$passed passed, $failed failed"
