@@ -98,7 +98,12 @@ def read_workload(path, workload):
         raise ValueError(f"{path} does not name the power's bench run: {total or 'no total'}")
     print(f"sign-off report {path}: verdict {report.get('verdict')}, {report['figures']['power_mw']:.2f} mW "
           f"on the run {match.group(1)}")
-    return match.group(1) == workload, match.group(1)
+
+    # A run is named by its plusargs, as a listed run (test=peak) or as given (+test=peak)
+    def words(name):
+        return sorted(word.lstrip("+") for word in re.split(r"[ ,]+", name.strip()) if word)
+
+    return words(match.group(1)) == words(workload), match.group(1)
 
 
 def read_signoff(path):

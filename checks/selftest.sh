@@ -291,7 +291,7 @@ for rail in VDD VSS; do
     done
   } > "$WORK/ir_voltages/$rail.voltage.csv"
 done
-signoff_report "$WORK/top_report.json" 1.2 test=peak
+signoff_report "$WORK/top_report.json" 1.2 +test=peak
 expect PASS "" ir_voltages_small "${IR[@]}" --top-voltages "$WORK/ir_voltages" --top-signoff "$WORK/top_report.json" \
   --tile-signoff "$WORK/tile_report.json"
 signoff_report "$WORK/top_report_workload.json" 1.2 test=workload
