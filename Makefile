@@ -218,18 +218,30 @@ images-final:
 	convert $(TOP_BUILD)/reports/8_finish.png -resize 600x -colors 64 doc/images/rce_top_routed.png
 
 # IR maps of both levels, from the voltage files of the last sign-off runs
-# Red is each level's limit.
+# Each map gets a caption in doc/ir_maps.rst. Name the runs as the table of
+# runs does, for example make ir-maps TILE_RUN=R011 TOP_RUN=R012.
 .PHONY: ir-maps
 limit_of = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
+IR_MAPS := doc/ir_maps.rst
 ir-maps:
+	@[ -n "$(TILE_RUN)" ] && [ -n "$(TOP_RUN)" ] || { echo "ir-maps: give TILE_RUN and TOP_RUN"; exit 1; }
 	mkdir -p doc/images
+	printf '%s\n' 'IR drop maps' '============' '' \
+	  'Each map shows the static drop at every cell pin of a level at the peak load,' \
+	  'from the IR check of the sign-off. make ir-maps writes this page with' \
+	  'flow/ir_map.py, so do not edit it.' '' > $(IR_MAPS)
 	for net in VDD VSS; do \
-	  python3 flow/ir_map.py --def $(SIGNOFF_TILE)/layout/final.def --voltages $(SIGNOFF_TILE)/ir/$$net.voltage.csv \
-	    $$([ $$net = VSS ] && echo --ground) --limit-pct $(call limit_of,rce_tile) --scale 5 \
-	    --png doc/images/rce_tile_ir_$$net.png && \
-	  python3 flow/ir_map.py --def $(SIGNOFF_TOP)/layout/final.def $(addprefix --lef ,$(TILE_LEF) $(SRAM_LEFS)) \
-	    --voltages $(SIGNOFF_TOP)/ir/$$net.voltage.csv $$([ $$net = VSS ] && echo --ground) \
-	    --limit-pct $(call limit_of,rce_top) --scale 2 --png doc/images/rce_top_ir_$$net.png || exit 1; \
+	  python3 flow/ir_map.py --level Tile --run $(TILE_RUN) --def $(SIGNOFF_TILE)/layout/final.def \
+	    --voltages $(SIGNOFF_TILE)/ir/$$net.voltage.csv $$([ $$net = VSS ] && echo --ground) \
+	    --report $(SIGNOFF_TILE)/report.json --config signoff/rce_tile.toml --limit-pct $(call limit_of,rce_tile) \
+	    --scale 4 --png doc/images/rce_tile_ir_$$net.png --rst $(IR_MAPS) --image images/rce_tile_ir_$$net.png || exit 1; \
+	done
+	for net in VDD VSS; do \
+	  python3 flow/ir_map.py --level Top --run $(TOP_RUN) --def $(SIGNOFF_TOP)/layout/final.def \
+	    $(addprefix --lef ,$(TILE_LEF) $(SRAM_LEFS)) --voltages $(SIGNOFF_TOP)/ir/$$net.voltage.csv \
+	    $$([ $$net = VSS ] && echo --ground) --report $(SIGNOFF_TOP)/report.json --config signoff/rce_top.toml \
+	    --sources --limit-pct $(call limit_of,rce_top) --scale 2 --png doc/images/rce_top_ir_$$net.png \
+	    --rst $(IR_MAPS) --image images/rce_top_ir_$$net.png || exit 1; \
 	done
 
 # Simulation and layout checks of the project's own
