@@ -330,6 +330,23 @@ takes the larger share. The project's own script adds the worst top drop at
 a tile's pins to the tile's own drop for each of the eight placements, the
 mirrored ones included.
 
+The peak load is the bench run ``+test=peak``. It sends 160 reads of 108
+bases, each taken at its own random place in the reference, so no two reads
+share bases. Every segment has 16 candidates, 15 of them at random places,
+and every segment aligns, so each group's traceback lane realigns one
+segment every 252 cycles and the SRAMs see the traffic of the throughput
+section. The sign-off takes the activity between the headers of records 20
+and 140, which the bench prints as ``peak_from_ns`` and ``peak_to_ns``. In
+that span the bench counts the candidate windows read and turns them into
+the share of cycles in which the 32 lanes are scoring, and the run fails
+below 95%. The tile is tested where it stands in the top's bench, so its
+power is that of ``u_tile0`` over the same span. Reads that have no place
+in the reference, sent with the threshold at 255 so that they go through
+traceback, do not keep the lanes busy. Their paths hold about 54 edits each,
+the traceback walk waits for room in its edit queue while the encoder emits
+the other group's record, a segment takes 161 cycles and the lanes score in
+78% of the cycles (run R011).
+
 Clocks and modes
 ----------------
 

@@ -120,3 +120,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - 308 over the reserve, 0 over the tracks
      - 0
      - 313.2 x 266.65 um, 19,576 um2 of top cells
+   * - R011
+     - c87c614 layout, power set-up 48d8112
+     - both levels, power and IR only
+     - R010 layout at the peak load (``+test=peak``): tile 9.827 mW, top 167.42 mW, drop VDD 1.79%, VSS 0.99%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as R010

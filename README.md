@@ -49,10 +49,10 @@ run that made it, and `runs/index.rst` gives each run's commit.
 | Routing | no overflow, no DRC | tile 0; top 0 router markers, 308 gcell edges over the 25% reserve, none over the free tracks | R008, R010 |
 | SLVT share | at most 25% of cells | tile 0.12%, top 1.12%, overall 0.54% | R010 |
 | Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 364; all shift (own simulation) | R010 |
-| Power at the peak workload | reported | tile 9.485 mW; top 163.73 mW with the tiles | R008, R010 |
-| Static IR drop, tile | 0.5% share | 0.137% VDD, 0.13% VSS | R008 |
-| Static IR drop, top | 1.9% share | VDD 1.77%, VSS 0.97% | R010 |
-| Static IR drop, each tile placement at 1.25 x peak | 3% per rail | worst 0.81% (u_tile3 VDD); 2.39% bound from the top's worst drop anywhere | R010, `make ci-ir-placements` |
+| Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.827 mW; top 167.42 mW with the tiles (estimate: SRAM power assumed); lanes scoring 100.0% of the steady part | R011 |
+| Static IR drop, tile | 0.5% share | 0.138% VDD, 0.131% VSS | R011 |
+| Static IR drop, top | 1.9% share | VDD 1.79%, VSS 0.99% (estimate) | R011 |
+| Static IR drop, each tile placement at 1.25 x peak | 3% per rail | worst 0.83% (u_tile3 VDD), mirrored worst 0.82% (u_tile7 VDD); 2.41% bound from the top's worst drop anywhere | R011, `make ci-ir-placements` |
 | Coverage | 90% lines and branches | tile passes; top lines 99.2%, branches 97.0% | R008, R010 |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 16 of 20 | R010 |
 | Memory BIST on the routed netlist | passes | bench runs `mbist` and `mbist_fault` pass in the sign-off's `gatesim` on the final netlist | R010 |
@@ -60,9 +60,12 @@ run that made it, and `runs/index.rst` gives each run's commit.
 
 ![Top VDD drop](doc/images/rce_top_ir_VDD.png)
 
-The map shows the top's VDD drop at each cell in run R010, white at none and
-red at the top's 1.9% share. The drop is largest at the spine's east end,
-which lies 56 um from the last VDD bump column.
+The map shows the top's VDD drop at each cell pin at the peak load (run
+R011), white at none and red at the top's 1.9% share. The worst drop, 1.79%,
+is ringed at the spine's east end, 31.5 um from the nearest VDD feed point.
+It is an estimate, because it rests on the SRAMs' assumed power.
+`doc/ir_maps.rst` holds the maps of both levels and rails with their
+captions.
 
 Open items are listed in `signoff/pending`, with their figures and causes.
 Two of them are limits of the sign-off command (rows whose reason starts
@@ -91,7 +94,13 @@ Known weaknesses, none of which fails a check:
   864 windows.
 - The IR drop at each tile placement takes the sign-off's one voltage for
   each tile instance; the top's worst drop anywhere plus the tile's own,
-  at 1.25 times peak power, is 2.39%, still within 3%.
+  at 1.25 times peak power, is 2.41%, still within 3%.
+- Each SRAM counts with its Liberty power as well as the specification's
+  assumed power, 39.7 mW for the seven where 18 mW is assumed, so the top's
+  power and drops are high estimates (run R011).
+- Reads with no place in the reference, all sent through traceback, keep
+  the lanes busy in only 78% of the cycles, because the traceback walk
+  waits for the encoder (run R011).
 
 ## Building and testing
 
@@ -121,7 +130,8 @@ passed 14 of 14 steps. Other targets:
 | `make check-flat-timing` | Flat timing of the top with the tiles' netlists and parasitics, each mode at SS and FF, from the sign-off runs' outputs |
 | `make check-top-clock`, `make ci-tile-clock` | Insertion delay and skew of each clock on the routed levels |
 | `make ci-ir-placements` | IR drop at each of the eight tile placements at 1.25 times peak power |
-| `make ir-maps`, `make images-final` | The IR maps and routed pictures in `doc/images/`, from the last runs |
+| `make ir-maps TILE_RUN=R011 TOP_RUN=R011` | The IR maps in `doc/images/` and their captions in `doc/ir_maps.rst`, from the last sign-off runs |
+| `make images-final` | The routed pictures in `doc/images/` |
 | `make ir-top` | The top's own IR estimate on the placed top at an assumed 1.5 W/mm2 |
 
 Make `build/` a link to a folder with room (about 5 GB), for example
