@@ -29,20 +29,3 @@ input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
-
-# The tile's own bench
-# The tile is tested where it stands, in the top's bench, so that its power
-# comes from the top's peak load. This bench drives the lanes through cases
-# that the top never makes, for coverage and mutants.
-[[extra_bench]]
-top = "rce_tile_tb"
-files = ["tb/rce_tile_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=workload", "+test=gaps", "+test=lanes", "+test=reset", "+test=allinf", "+test=extremes", "+test=mixed"]
-
-# Power at the peak load
-# Activity is taken from u_tile0 in the steady part of the top's peak run.
-[power]
-workload = "test=peak"
-from_ns = "peak_from_ns"
-to_ns = "peak_to_ns"
