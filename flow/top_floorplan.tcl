@@ -151,6 +151,17 @@ if {[info exists ::env(TOP_SPINE_HEIGHT)] && $::env(TOP_SPINE_HEIGHT) ne ""} {
 } else {
   set spine $plan_spine
 }
+
+# Keep the die within its area goal
+# Rounding up to whole rows can add a row beyond the goal. The spine then
+# loses that row and the top's row use rises by a fraction of a point.
+set spine_max [expr {floor(($die_area_max / [to_um $die_width] - 2 * [to_um $tile_height]) / [to_um $row_height] + 1e-9) * [to_um $row_height]}]
+if {$spine > $spine_max} {
+  set spine [to_um [to_dbu $spine_max]]
+  set capacity [expr {$row_width * ($spine - 2 * $gap) - $sram_area + $notch_area}]
+  puts [format "Spine: %.2f um keeps the die within %.0f um2, at %.1f%% row use" \
+    $spine $die_area_max [expr {100 * $cell_area / $capacity}]]
+}
 set spine_bottom $tile_height
 set spine_top [expr {$tile_height + [to_dbu $spine]}]
 set die_height [expr {$spine_top + $tile_height}]

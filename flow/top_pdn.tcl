@@ -85,6 +85,70 @@ define_pdn_grid -name tiles -macro -cells rce_tile -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
+# Thin the rail stacks under the M7 straps
+# Each stack from the rails to an M7 strap takes horizontal tracks on M4 and
+# M6 beside it, and global routing overflowed along the strap columns. Only
+# one stack in rail_stack_period stays, on diagonals of straps and rails. A
+# rail fed every 10.24 um drops about 0.6 mV between its feeds at the top's
+# power density.
+proc via_name {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL" || $via eq ""} {
+    set via [$box getTechVia]
+  }
+  return [$via getName]
+}
+set stack_patterns {VIA23_* VIA34_* VIA45_1_7_* via5_6_24_32_* via6_7_544_54_*}
+foreach net {VDD VSS} {
+  set stacks {}
+  set pads {}
+  set rail_keys {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        # Pads of a stack on the layers between
+        if {[[$box getTechLayer] getName] in {M3 M4 M5 M6} && [$box getDX] < 1000 && [$box getDY] < 1000} {
+          dict lappend pads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $box
+        }
+        continue
+      }
+      set name [via_name $box]
+      set kept 0
+      foreach pattern $stack_patterns {
+        if {[string match $pattern $name]} {
+          set kept 1
+        }
+      }
+      if {!$kept} {
+        continue
+      }
+      set key [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      dict lappend stacks $key $box
+      if {[string match VIA23_* $name]} {
+        dict set rail_keys $key 1
+      }
+    }
+  }
+  set xs [lsort -integer -unique [lmap key [dict keys $rail_keys] {lindex $key 0}]]
+  set ys [lsort -integer -unique [lmap key [dict keys $rail_keys] {lindex $key 1}]]
+  set removed 0
+  foreach key [dict keys $rail_keys] {
+    lassign $key x y
+    if {([lsearch -sorted -integer $xs $x] + [lsearch -sorted -integer $ys $y]) % $rail_stack_period != 0} {
+      foreach box [dict get $stacks $key] {
+        odb::dbSBox_destroy $box
+      }
+      if {[dict exists $pads $key]} {
+        foreach box [dict get $pads $key] {
+          odb::dbSBox_destroy $box
+        }
+      }
+      incr removed
+    }
+  }
+  puts "$net: $removed of [dict size $rail_keys] rail stacks taken off, [llength $xs] strap columns, [llength $ys] rails"
+}
+
 # Check the grid
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -13,6 +13,8 @@ set spine_height 60.0
 # placement. Sized at 65%, the spine overflowed 2,671 gcell edges around the
 # reference SRAMs at global routing.
 set spine_utilization_max 0.58
+# The specification's goal for the die area
+set die_area_max 80500.0
 set edge_margin 0.54
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -62,6 +64,9 @@ set m8_strap {width 1.6 pitch 5.2 spacing 1.0 offset 2.0}
 set m9_strap_width 1.92
 set m9_straps 3
 set m9_strap_pitch 6.0
+# Rails join the M7 straps at one crossing in this many, in a diagonal
+# pattern, so that each rail is fed every that many strap pitches.
+set rail_stack_period 3
 set sram_m5_strap {width 0.12 pitch 2.7 spacing 0.072 offset 1.0}
 set sram_m6_strap {width 0.288 pitch 2.7 spacing 0.096 offset 0.5}
 
