@@ -21,6 +21,39 @@ hook_repair_settings
 set eco_setup_margin 0
 set eco_hold_margin 5
 set eco_rounds 3
+set hold_pad_buffer BUFx2_ASAP7_75t_L
+
+# Pad the ends that hold repair leaves
+# Hold repair finds no room for the scan inputs of the notch stages, which a
+# register beside the notch drives over a few nanometres of wire while the
+# notch's clock comes 35 ps later. A buffer put before each pin that still
+# misses the margin is legalized outside the fenced notch.
+proc pad_hold_ends {margin buffer} {
+  set padded {}
+  foreach scene {ff ss} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max [expr {$margin - 0.1}]] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[dict exists $padded $name] || [catch {get_property $pin lib_pin_name}]} {
+        continue
+      }
+      # A notch stage's register keeps its place, but takes the buffer
+      set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+      set held [expr {$inst ne "NULL" && $inst ne "" && [$inst isDoNotTouch]}]
+      if {$held} {
+        $inst setDoNotTouch 0
+      }
+      if {![catch {insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name hold_pad -net_name hold_pad}]} {
+        dict set padded $name 1
+      }
+      if {$held} {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+  puts "hold pads put before [dict size $padded] pins"
+}
 
 # Count the markers in a router's report
 proc count_markers {path} {
@@ -104,6 +137,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   if {"hold" in $kinds} {
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations {*}[hook_hold_options $eco_hold_margin]
+    pad_hold_ends $eco_hold_margin $hold_pad_buffer
   }
   legalize_changed $block $states
   global_route -end_incremental

@@ -179,9 +179,9 @@ puts [exec python3 flow/congestion_map.py --def $build/6_cts.def {*}$lef_options
   --report $congestion_report --png $reports/7_route_congestion.png]
 
 # Repair on the global routes
-# Hold is repaired after routing, in the ECO stage, on the extracted wires
-# alone. Repaired on the global routes as well, it took 9,100 buffers in
-# all, against 5,700 so.
+# Hold is repaired on the extracted wires alone, here and in the ECO stage.
+# Repaired on the global routes as well, it took 9,100 buffers in all,
+# against 5,700 so.
 estimate_parasitics -global_routing
 hook_repair_settings
 global_route -start_incremental
@@ -199,6 +199,46 @@ puts "overflowing gcell edges after repair: [count_markers $congestion_report]"
 # Route in detail
 set drc_report $reports/7_route_drc.rpt
 detailed_route -output_drc $drc_report -or_seed $::env(SEED) -verbose 1
+
+# Return the count of ends that miss a check at either corner
+proc failing_ends {delay} {
+  set count 0
+  foreach scene {ss ff} {
+    incr count [llength [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0]]
+  }
+  return $count
+}
+
+# Repair setup and hold on the extracted wires
+# The legalizing in the tool's own routed repair checks the tiles as whole
+# boxes and takes every round back, so each round is made here step by step
+# with the tiles aside, and only the changed nets are routed again. Routing
+# the new buffers moves a few ends again, so a round follows while hold
+# fails. The SDC is read again after each extraction, because the port
+# delays follow the registers' mean clock arrival, which the repair moves.
+# Hold repair may lengthen paths that miss setup, because a scan port that
+# misses the crossing bound into one domain would else keep its hold miss
+# into the other.
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  hook_extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+  set hold_ends [failing_ends min]
+  puts "before repair round $round: [failing_ends max] setup and $hold_ends hold ends fail"
+  if {$round > 1 && $hold_ends == 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations {*}[hook_hold_options $hold_margin]
+  set tiles [tiles_aside $block]
+  detailed_placement
+  tiles_back $tiles
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -or_seed $::env(SEED) -verbose 1
+}
 
 # Count the router's markers and the wiring faults
 set markers [count_markers $drc_report]
