@@ -302,7 +302,7 @@ check-flat-timing:
 	echo "CHECK PASS flat_timing: every mode at SS and FF"
 
 ci-ir-placements: $(TILE)/8_finish.odb
-	TT_LIBS='$(call corner_libs,TT,$(TILE_VT))' python3 checks/ir_placements.py $(if $(wildcard $(SIGNOFF_TOP)/ir/VDD.voltage.csv), \
+	TT_LIBS='$(call corner_libs,TT,$(TILE_VT))' python3 checks/ir_placements.py --tile-workload test=workload $(if $(wildcard $(SIGNOFF_TOP)/ir/VDD.voltage.csv), \
 	  --top-voltages $(SIGNOFF_TOP)/ir,--top-report $(TOP_DIR)/reports/ir.txt) \
 	  --top-def $(TOP_DEF) --work $(CI)/ir-placements $(if $(wildcard $(SIGNOFF_TILE)/report.json), \
 	  --tile-signoff $(SIGNOFF_TILE)/report.json,--tile-db $(TILE)/8_finish.odb --pnr '$(PNR_RUN)')

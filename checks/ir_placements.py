@@ -164,6 +164,7 @@ def main():
     parser.add_argument("--top-signoff", help="report.json of the top's sign-off run, with --top-voltages "
                         "(default: beside the ir folder)")
     parser.add_argument("--workload", default="test=peak", help="the bench run of the peak load")
+    parser.add_argument("--tile-workload", help="the tile bench's run of its power, if not the peak load")
     parser.add_argument("--supply", type=float, default=700.0, help="supply in mV, with --top-voltages")
     parser.add_argument("--top-def", required=True, help="the top's DEF, for the tiles' orientations")
     tile = parser.add_mutually_exclusive_group(required=True)
@@ -199,8 +200,9 @@ def main():
         # Take the tile's own drop
         if args.tile_signoff:
             tile_mv = {rail: pct * supply / 100 for rail, pct in read_signoff(args.tile_signoff).items()}
-            peak, run = read_workload(args.tile_signoff, args.workload)
-            verdict.require(peak, f"the tile's drop rests on the run {run}, not on the peak load {args.workload}")
+            tile_workload = args.tile_workload or args.workload
+            peak, run = read_workload(args.tile_signoff, tile_workload)
+            verdict.require(peak, f"the tile's drop rests on the run {run}, not on {tile_workload}")
             source = "the tile's sign-off, worst rail for both"
         else:
             if not args.pnr:
