@@ -219,8 +219,9 @@ clean-top:
 	rm -rf $(TOP_BUILD)
 
 # Hand-off views of the routed top
-# The abstract, and a timing view for each corner written in a session of
-# its own, from the function mode's constraints without driving cells.
+# The abstract, with the bumps as its supply pins, and a timing view for
+# each corner written in a session of its own, from the function mode's
+# constraints without driving cells.
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 TOP_HANDOFF_ENV := LAYOUT_HOOKS=$(TOP_HOOKS) VIEWS_DIR=$(TOP_HANDOFF) TOP_DB=$(TOP_BUILD)/8_finish.odb \
   TECH_LEF=$(TOP_TECH_LEF) CELL_LEFS='$(call cell_lefs,$(TOP_VT))' MACRO_LEFS='$(TILE_LEF) $(SRAM_LEFS)' \
@@ -230,7 +231,8 @@ TOP_HANDOFF_ENV := LAYOUT_HOOKS=$(TOP_HOOKS) VIEWS_DIR=$(TOP_HANDOFF) TOP_DB=$(T
 top-views: $(TOP_HANDOFF)/rce_top.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TOP_HANDOFF)/rce_top_$(corner).lib)
 
 $(TOP_HANDOFF)/views.stamp: $(TOP_BUILD)/8_finish.odb FORCE
-	$(call stamp,$(TOP_BUILD)/8_finish.odb flow/top_views.tcl $(TOP_HOOKS) $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOOL_VERSIONS) $(TOP_VT))
+	$(call stamp,$(TOP_BUILD)/8_finish.odb flow/top_views.tcl flow/top_settings.tcl flow/top_bumps.tcl $(TOP_HOOKS) \
+	  $(TOP_SDC_FILES) $(TOP_VIEW_FILES),$(TOOL_VERSIONS) $(TOP_VT))
 
 $(TOP_HANDOFF)/rce_top.lef: $(TOP_HANDOFF)/views.stamp
 	@echo "top abstract: $(PNR) flow/top_views.tcl"

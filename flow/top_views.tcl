@@ -13,6 +13,57 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 
 if {$view eq "lef"} {
   read_db $::env(TOP_DB)
+  source flow/top_settings.tcl
+  source flow/top_bumps.tcl
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set die [$block getDieArea]
+
+  # Make the bumps the supply pins
+  # The database's supply pins are the straps' ends at the die's edges, where
+  # nothing outside connects. The package meets the top at its bumps, so each
+  # supply pin gets one port a bump, made of the M9 straps under the pad.
+  set bump_layer [$tech findLayer M9]
+  set pad [expr {round($bump_size * $dbu)}]
+  foreach name {VDD VSS} {
+    foreach pin [[$block findBTerm $name] getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+  set ports {VDD 0 VSS 0}
+  foreach bump [bump_grid [$die dx] [$die dy] [expr {round($bump_pitch * $dbu)}] $pad] {
+    lassign $bump x y name
+    set x0 [expr {$x - $pad / 2}]
+    set y0 [expr {$y - $pad / 2}]
+    set x1 [expr {$x0 + $pad}]
+    set y1 [expr {$y0 + $pad}]
+    set pin [odb::dbBPin_create [$block findBTerm $name]]
+    set shapes 0
+    foreach strap [[$block findNet $name] getSWires] {
+      foreach box [$strap getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $bump_layer} {
+          continue
+        }
+        set left [expr {max($x0, [$box xMin])}]
+        set bottom [expr {max($y0, [$box yMin])}]
+        set right [expr {min($x1, [$box xMax])}]
+        set top [expr {min($y1, [$box yMax])}]
+        if {$left < $right && $bottom < $top} {
+          odb::dbBox_create $pin $bump_layer $left $bottom $right $top
+          incr shapes
+        }
+      }
+    }
+    if {$shapes == 0} {
+      error [format "no M9 strap of %s lies under the bump at %.3f, %.3f um" $name [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]]
+    }
+    $pin setPlacementStatus FIRM
+    dict incr ports $name
+  }
+  puts "Supply pins: [dict get $ports VDD] VDD and [dict get $ports VSS] VSS bumps on M9"
+
   set lef [file join $views rce_top.lef]
   write_abstract_lef -bloat_occupied_layers $lef
   puts "Abstract: $lef"
