@@ -307,3 +307,6 @@ signoff-tile: tile
 
 signoff-top: top
 	signoff run signoff/rce_top.toml -j $(THREADS) --out $(SIGNOFF_TOP)
+
+# Hand-off views of both levels
+include flow/handoff.mk

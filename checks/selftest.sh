@@ -252,6 +252,37 @@ if [ -n "$PNR_RUN" ]; then
     $PNR_RUN $CHECKS/flat_timing.tcl
 fi
 
+echo "== hand-off timing against the sign-off"
+# A made-up level whose sign-off timed func at SS, and read-backs that meet
+# it, miss it by 2 ps, lack a file or face another layout
+HANDOFF_WORK=$WORK/handoff
+mkdir -p "$HANDOFF_WORK"
+printf 'DESIGN small ;\nEND DESIGN\n' > "$HANDOFF_WORK/small.def"
+printf 'DESIGN other ;\nEND DESIGN\n' > "$HANDOFF_WORK/other.def"
+python3 - "$HANDOFF_WORK" <<'PYTHON'
+import hashlib, json, sys
+work = sys.argv[1]
+digest = hashlib.sha256(open(f"{work}/small.def", "rb").read()).hexdigest()
+items = [{"name": "setup/func/SS", "status": "pass", "text": "0.1745 ns (at least 0), a to b"},
+         {"name": "output_setup/func/SS", "status": "pass", "text": "0.2010 ns (at least 0), b to out"},
+         {"name": "hold/func/SS", "status": "pass", "text": "0.030412 ns (at least 0), a to b"},
+         {"name": "output_hold/func/SS", "status": "pass", "text": "0.067852 ns (at least 0), b to out"}]
+report = {"checks": {"slack": {"status": "pass", "items": items}}, "inputs": {"build/small/8_finish.def": digest}}
+json.dump(report, open(f"{work}/report.json", "w"))
+PYTHON
+printf 'setup 174.9000\noutput_setup 201.0000\nhold 30.4100\noutput_hold 67.8000\nrecovery 800.0000\n' > "$HANDOFF_WORK/met.txt"
+printf 'setup 176.5000\noutput_setup 201.0000\nhold 30.4100\noutput_hold 67.8000\n' > "$HANDOFF_WORK/off.txt"
+HANDOFF_COMPARE=(python3 flow/handoff_compare.py --level small "$HANDOFF_WORK/report.json")
+expect PASS "" handoff_met "${HANDOFF_COMPARE[@]}" "$HANDOFF_WORK/small.def" --result small func ss "$HANDOFF_WORK/met.txt"
+expect FAIL "setup slack 176.500 ps against the sign-off's 174.500 ps, +2.000 ps apart" handoff_off \
+  "${HANDOFF_COMPARE[@]}" "$HANDOFF_WORK/small.def" --result small func ss "$HANDOFF_WORK/off.txt"
+expect FAIL "judged another layout" handoff_other_layout \
+  "${HANDOFF_COMPARE[@]}" "$HANDOFF_WORK/other.def" --result small func ss "$HANDOFF_WORK/met.txt"
+expect FAIL "has no setup slack" handoff_no_mode "${HANDOFF_COMPARE[@]}" "$HANDOFF_WORK/small.def" \
+  --result small shift ss "$HANDOFF_WORK/met.txt"
+expect FAIL "cannot run" handoff_missing_result "${HANDOFF_COMPARE[@]}" "$HANDOFF_WORK/small.def" \
+  --result small func ss "$HANDOFF_WORK/no_such.txt"
+
 echo "== IR drop at the tile placements"
 IR=(python3 $CHECKS/ir_placements.py)
 {
