@@ -70,34 +70,59 @@ over the block.
 Abstracts and views
 -------------------
 
-``make top`` writes the block's hand-off files. They are listed in the
-table below, and the tile's own sit beside them for a flat analysis.
+``make handoff`` writes the hand-off files of both levels into
+``build/handoff/``, one folder a level, and lists them in
+``build/handoff/MANIFEST.csv``. Give the run's name as ``RUN=R0NN``: the
+manifest records for each file its size, its SHA-256, the commit that made
+it, whether the tree held changes, and the run.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Top (``rce_top``)
-     - Tile (``rce_tile``)
-   * - GDS
-     - ``build/rce_top/8_finish.gds``
-     - ``build/rce_tile/8_finish.gds``
+     - Top (``rce_top/``)
+     - Tile (``rce_tile/``)
+   * - GDS, the top's with the tile's layout inside
+     - ``rce_top.gds``
+     - ``rce_tile.gds``
    * - LEF abstract
-     - ``build/rce_top/handoff/rce_top.lef``
-     - ``build/rce_top/views/rce_tile.lef``
+     - ``rce_top.lef``
+     - ``rce_tile.lef``
    * - Liberty, SS, TT and FF, each written in a session of its own
-     - ``build/rce_top/handoff/rce_top_{ss,tt,ff}.lib``
-     - ``build/rce_top/views/rce_tile_{ss,tt,ff}.lib``
-   * - Netlist and SPEF
-     - ``build/rce_top/8_finish.v``, ``.spef``
-     - ``build/rce_tile/8_finish.v``, ``.spef``
-   * - SDC by mode
-     - ``constraints/rce_top_{func,shift,mbist}.sdc``
-     - ``constraints/rce_tile_{func,shift}.sdc``
+     - ``rce_top_{ss,tt,ff}.lib``
+     - ``rce_tile_{ss,tt,ff}.lib``
+   * - Netlist without fill, taps and supplies
+     - ``rce_top.v``
+     - ``rce_tile.v``
+   * - Netlist with every cell and the supply pins
+     - ``rce_top.pg.v``
+     - ``rce_tile.pg.v``
+   * - SPEF by corner
+     - ``rce_top_{ss,tt,ff}.spef``
+     - ``rce_tile_{ss,tt,ff}.spef``
+   * - SDC by mode and corner
+     - ``rce_top_{func,shift,mbist}_{ss,tt,ff}.sdc``
+     - ``rce_tile_{func,shift}_{ss,tt,ff}.sdc``
 
-The sign-off writes each level's SPEF for each corner under
-``build/signoff/NAME/parasitics/``. The tile's LEF describes
-its L shape with OVERLAP obstructions, so that the top's cells may sit in
-its notch. ASAP7's technology LEF has no OVERLAP layer, so the flow adds one
-in a run-time copy, and you need the same addition to read the tile's LEF.
+The top's abstract has one M9 port a bump on VDD and VSS, made of the
+three straps under each 16 um pad, and its signal pins on M3, M4, M5 and
+M7. The tile's LEF describes its L shape with OVERLAP obstructions, so
+that the top's cells may sit in its notch. ASAP7's technology LEF has no
+OVERLAP layer, so the flow adds one in a run-time copy, and you need the
+same addition to read the tile's LEF.
+
+ASAP7 has one set of extraction rules, so the three SPEFs of a level hold
+the same parasitics. The vias take the kit's resistances, as in the
+sign-off.
+
+Each SDC holds the mode's constraints with every value written out, and
+sources no other file. The port delays count from a register near the
+mean clock arrival at that corner, so read the SDC of the corner that you
+time, with that corner's SPEF. In scan shift the top's SDC declares the
+test enables of its clock gates don't-care (``set_logic_dc``), because
+OpenSTA passes no rising edge through a gate whose test enable is held at
+1, and the registers behind the gates would go untimed. Read back with the
+netlist and SPEF, each SDC gives the sign-off's worst setup and hold slack
+to within 1 ps, and ``make handoff`` fails otherwise.
+
 Figures that rest on the SRAMs' typical-only Liberty are estimates.

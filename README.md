@@ -117,6 +117,7 @@ passed 14 of 14 steps. Other targets:
 | `make tile-views` | Tile LEF and Liberty views for the top |
 | `make top` | Top through routing and GDS, in `build/rce_top/`, with its hand-off views |
 | `make top-views` | The top's abstract and its SS, TT and FF timing views, in `build/rce_top/handoff/` |
+| `make handoff RUN=R0NN` | Both levels' hand-off views in `build/handoff/`: GDS, LEF, Liberty, netlists, SPEF and a stand-alone SDC for each mode and corner, with `MANIFEST.csv`; the SDCs are read back and compared with the sign-off's slack |
 | `make signoff` | Both levels to GDS, the sign-off of each, and the project's routed checks |
 | `make check-flat-timing` | Flat timing of the top with the tiles' netlists and parasitics, each mode at SS and FF, from the sign-off runs' outputs |
 | `make check-top-clock`, `make ci-tile-clock` | Insertion delay and skew of each clock on the routed levels |
