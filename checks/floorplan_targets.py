@@ -18,7 +18,7 @@ TILE_HEIGHT_UM = 80.0
 NOTCH_WIDTH_SHARE = 0.25
 NOTCH_HEIGHT_UM = 20.0
 # The routed tile is held within half a point of the 58% target. The tree
-# and routing repair added 1.7% to the placed tile's area in run R011.
+# and routing repair added 1.7% to the placed tile's area in run R012.
 UTILIZATION_TARGET = 0.58
 UTILIZATION_TOLERANCE = 0.005
 GROWTH_AFTER_PLACEMENT = 0.017
