@@ -130,3 +130,54 @@ folder under ``tests/cases`` or the layout run that covers it.
      - The read's header beat carries its length, and the cut is 108 bases
        while more than 216 remain, then two near-equal halves
      - ``+test=mixed`` (reads up to 400 bases) and the reference model
+   * - R3-1
+     - The routed tile used 54.1% of its L shape against the 58% target,
+       and the floorplan check passed it, since it held 58% only as a
+       ceiling
+     - medium
+     - The width takes back only the growth that routing showed (2.67%),
+       on a 0.432 um grid, so the tile is 66.96 um wide; M6 straps every
+       5.4 um give half their tracks to the lanes; the check holds a routed
+       tile between 57.5% and 58.5%
+     - Run R012 (58.16% routed, IR 0.169% of the 0.5% share); the check
+       fails the R008 tile at 54.08%; sign-off run R016
+   * - R3-2
+     - The spine's east end lay 56 um from the last VDD bump column and
+       carried the top's worst VDD drop
+     - medium
+     - The die follows the tile (292.464 um), and its seven centred bump
+       columns put VDD at both ends; the spine is sized from the netlist at
+       58% row use and stops at the die area goal of 80,500 um2
+     - Run R017, IR drop per rail in the README
+   * - R3-3
+     - Global routing left gcell edges over the derated capacity, in
+       columns under the M7 straps where the candidate table is densest
+     - medium
+     - The rails' via stacks to the M7 straps are thinned to one in three;
+       the overflow fell from 359 to 69 edges, none short of tracks, and
+       stays listed
+     - Run R014; ``signoff/pending``
+   * - R3-4
+     - The flow had no ECO stage for the last fixes on the routed database
+     - medium
+     - Stage 7_1_eco of each level repairs hold, setup and limits on the
+       extracted wires, routes the changes and fails on router markers
+     - ``make eco-tile``, ``make eco-top``; run R017
+   * - R3-5
+     - The top's hold at FF was +0.5 ps, the thinnest figure of the design
+     - medium
+     - The ECO aims hold 5 ps past 0, and puts a buffer before each scan
+       input that repair leaves under the margin
+     - Run R017 (flow +5.1 ps at FF before sign-off)
+   * - R3-6
+     - The input port's PEEK-decode mutant was argued, not shown, to be
+       unobservable at the ports
+     - low
+     - A differential bench and the equivalence checker under the
+       interface's input rules; the result stands in ``runs/``
+     - Open, see the README
+   * - R3-7
+     - The sign-off's DRC drew 173 of the top's 864 windows a run
+     - low
+     - The drc check is run again on the final layout with other seeds
+     - Run R018

@@ -1,4 +1,4 @@
-R012 The input port's PEEK-decode mutant: equal at the ports
+R015: The input port's PEEK-decode mutant: equal at the ports
 ==============================================================
 
 Draft. ``signoff run signoff/rce_top.toml -j 3 --only
