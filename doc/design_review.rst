@@ -148,7 +148,8 @@ folder under ``tests/cases`` or the layout run that covers it.
      - The die follows the tile (292.464 um), and its seven centred bump
        columns put VDD at both ends; the spine is sized from the netlist at
        58% row use and stops at the die area goal of 80,500 um2
-     - Run R017, IR drop per rail in the README
+     - Open: run R017 measured VDD 1.91% and VSS 3.30%, since VSS has one
+       column fewer and lies 48 um from the spine's east end
    * - R3-3
      - Global routing left gcell edges over the derated capacity, in
        columns under the M7 straps where the candidate table is densest
@@ -175,9 +176,11 @@ folder under ``tests/cases`` or the layout run that covers it.
      - low
      - A differential bench and the equivalence checker under the
        interface's input rules; the result stands in ``runs/``
-     - Open, see the README
+     - Run R015: equal at ``rce_input``'s ports by k-induction; the
+       sign-off still counts it as a survivor
    * - R3-7
      - The sign-off's DRC drew 173 of the top's 864 windows a run
      - low
      - The drc check is run again on the final layout with other seeds
-     - Run R018
+     - Open: the runs with other seeds did not finish (168 of 840
+       windows in run R017)

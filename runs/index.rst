@@ -130,3 +130,63 @@ the sign-off deck's markers in rules that stock blocks keep.
      - n/a
      - n/a
      - as R010
+   * - R012
+     - eea51be
+     - tile at the 58% outline, flow and a sign-off trial
+     - routed; trial sign-off passed all but record
+     - +186.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 66.96 x 80 um, 58.16% routed
+   * - R013
+     - a010b4a (R010 layouts)
+     - hand-off views of R010
+     - stand-alone SDCs read back, every mode and corner within 0.05 ps of the sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as R010
+   * - R014
+     - 14c2a57
+     - top, congestion trials to global routing
+     - placed and routed trials
+     - n/a
+     - n/a
+     - n/a
+     - 339 before, 69 after (one rail stack in three)
+     - n/a
+     - 292.464 um wide
+   * - R015
+     - 5ad1544
+     - top, PEEK-decode mutant
+     - proof by k-induction under the interface's input rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R016
+     - 21d0453
+     - tile, full sign-off
+     - SIGNOFF PASS
+     - +186.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 66.96 x 80 um, 2,897 um2 of cells
+   * - R017
+     - c019bb0
+     - top, full sign-off
+     - SIGNOFF FAIL (IR drop VSS 3.30%, VDD 1.91%)
+     - +94.4
+     - 0
+     - +1.8
+     - 69 over the reserve, 0 over the tracks
+     - 0 (168 of 840 windows)
+     - 292.464 x 274.75 um, 19,668 um2 of top cells
