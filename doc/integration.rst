@@ -610,41 +610,41 @@ The block has these other limits:
   hardened netlist fixes the whole IDCODE at 0x15CE0001, with the field
   [11:1] at 0.
 
-.. |RUN| replace:: R010
-.. |TILE_RUN| replace:: R008
-.. |TILE_W| replace:: 72.144 um
-.. |NOTCH_W| replace:: 18.036 um
-.. |TILE_PITCH| replace:: 80.352 um
+.. |RUN| replace:: R017
+.. |TILE_RUN| replace:: R016
+.. |TILE_W| replace:: 66.96 um
+.. |NOTCH_W| replace:: 16.74 um
+.. |TILE_PITCH| replace:: 75.168 um
 .. |CHANNEL| replace:: 8.208 um
-.. |SPINE_H| replace:: 106.65 um
-.. |DIE_W| replace:: 313.2 um
-.. |DIE_H| replace:: 266.65 um
-.. |DIE_AREA| replace:: 83,515 um2
-.. |NORTH_Y| replace:: 186.65 um
-.. |SPINE_Y| replace:: 80 to 186.65 um
-.. |TAP_X| replace:: 72.144 to 80.352 um
-.. |FABRIC_X| replace:: 152.496 to 160.704 um
-.. |BUMP_COLUMNS| replace:: 8
+.. |SPINE_H| replace:: 114.75 um
+.. |DIE_W| replace:: 292.464 um
+.. |DIE_H| replace:: 274.75 um
+.. |DIE_AREA| replace:: 80,354 um2
+.. |NORTH_Y| replace:: 194.75 um
+.. |SPINE_Y| replace:: 80 to 194.75 um
+.. |TAP_X| replace:: 66.96 to 75.168 um
+.. |FABRIC_X| replace:: 142.128 to 150.336 um
+.. |BUMP_COLUMNS| replace:: 7
 .. |BUMP_ROWS| replace:: 7
-.. |BUMPS| replace:: 56, 28 of each net
-.. |BUMP_X| replace:: 16.6 to 296.6 um
-.. |BUMP_Y| replace:: 13.325 to 253.325 um
-.. |SOURCE_POINTS| replace:: 840
-.. |IR_TILE_VDD| replace:: 0.137%
-.. |IR_TILE_VSS| replace:: 0.13%
-.. |IR_TOP_VDD| replace:: 1.77%
-.. |IR_TOP_VSS| replace:: 0.97%
-.. |IR_PLACEMENT| replace:: 0.81% (``u_tile3``, VDD)
-.. |IR_BOUND| replace:: 2.39%
-.. |POWER_TOP| replace:: 163.73 mW
-.. |POWER_TILE| replace:: 9.485 mW
-.. |CORE_CLOCK| replace:: 354.7 ps, 38.7 ps
-.. |FABRIC_CLOCK| replace:: 234.4 ps, 9.4 ps
-.. |TCK_CLOCK| replace:: 261.4 ps, 1.6 ps
+.. |BUMPS| replace:: 49, 28 VDD and 21 VSS
+.. |BUMP_X| replace:: 26.232 to 266.232 um
+.. |BUMP_Y| replace:: 17.375 to 257.375 um
+.. |SOURCE_POINTS| replace:: 735
+.. |IR_TILE_VDD| replace:: 0.161%
+.. |IR_TILE_VSS| replace:: 0.169%
+.. |IR_TOP_VDD| replace:: 1.91% (fails)
+.. |IR_TOP_VSS| replace:: 3.30% (fails)
+.. |IR_PLACEMENT| replace:: not measured on this layout
+.. |IR_BOUND| replace:: not measured on this layout
+.. |POWER_TOP| replace:: 164.44 mW
+.. |POWER_TILE| replace:: 9.459 mW
+.. |CORE_CLOCK| replace:: not measured on this layout
+.. |FABRIC_CLOCK| replace:: not measured on this layout
+.. |TCK_CLOCK| replace:: not measured on this layout
 .. |TILE_CHAIN| replace:: 299 flops
 .. |TOP_CHAIN| replace:: 364 flops
 .. |PLACEMENT_FLAGS| replace:: 8 and 8
-.. |MACRO_OVERLAPS| replace:: 85,259
-.. |DRC_WINDOWS| replace:: 173 of the 864
-.. |HOLD_WNS| replace:: +0.5 ps
-.. |SETUP_WNS| replace:: +72.8 ps
+.. |MACRO_OVERLAPS| replace:: 78,253
+.. |DRC_WINDOWS| replace:: 168 of the 840
+.. |HOLD_WNS| replace:: +1.8 ps
+.. |SETUP_WNS| replace:: +94.4 ps
