@@ -119,7 +119,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
 	$(call top_stage,flow/top_floorplan.tcl,$(TOP_BUILD)/1_synth.v,2_floorplan)
 
 $(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/top_pdn.tcl $(TOP_FLOW),$(TOP_SETTINGS))
+	$(call stamp,$< flow/top_pdn.tcl flow/top_grid.tcl $(TOP_FLOW),$(TOP_SETTINGS))
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.stamp
 	$(call top_stage,flow/top_pdn.tcl,$(TOP_BUILD)/2_floorplan.odb,3_pdn)

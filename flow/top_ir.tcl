@@ -4,18 +4,47 @@ set with_typical 1
 source flow/top_load.tcl
 source flow/top_bumps.tcl
 
+# Settings to try, read over the top's layout settings
+if {[info exists ::env(IR_SETTINGS)] && $::env(IR_SETTINGS) ne ""} {
+  source $::env(IR_SETTINGS)
+}
+
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# M8 and M9 have no resistance in the platform; the sign-off takes 0.01.
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
+# Build the grid again from the settings, on this database's placement, so
+# that a change of the grid can be judged without a new placement.
+if {[info exists ::env(IR_REGRID)] && $::env(IR_REGRID)} {
+  source flow/top_notch.tcl
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    # The pins that the finish stage puts on the straps' ends
+    foreach port [[$block findNet $net] getBTerms] {
+      foreach pin [$port getBPins] {
+        odb::dbBPin_destroy $pin
+      }
+    }
+  }
+  source flow/top_grid.tcl
+}
+
+# Sheet resistance of each layer and resistance of each cut, which the kit's
+# technology file leaves out
+dict for {layer ohms} $ir_ohms {
+  [$tech findLayer $layer] setResistance $ohms
+}
 
 # Share out the power
-# The die draws the power density over its area. Each tile takes its share
-# by area, each SRAM the power that the sign-off assumes for it, and the
-# top's cells the rest, by cell area.
+# With IR_POWER, each cell draws the power that a power report gives for it
+# (a table of instance and total watts, in its last column), each tile the
+# power of IR_TILE_MW, and each SRAM the power that the sign-off assumes for
+# it. Without, the die draws the power density over its area: each tile
+# its share by area, each SRAM its assumed power, and the top's cells the
+# rest, by cell area.
 set die_area [expr {[$die dx] * double([$die dy]) / $dbu / $dbu}]
 set total [expr {$power_density * $die_area * 1e-6}]
 set limits [open signoff/rce_top.limits.toml]
@@ -25,9 +54,21 @@ set sram_power {}
 foreach {name value} [string map {= { } , { }} $entries] {
   dict set sram_power $name [expr {$value * 1e-3}]
 }
+set report_power {}
+if {[info exists ::env(IR_POWER)] && $::env(IR_POWER) ne ""} {
+  set file [open $::env(IR_POWER)]
+  gets $file
+  while {[gets $file line] >= 0} {
+    set fields [split $line "\t"]
+    dict set report_power [lindex $fields 0] [lindex $fields end]
+  }
+  close $file
+  set tile_power [expr {$::env(IR_TILE_MW) * 1e-3}]
+}
 set cells {}
 set cell_area 0.0
 set macro_power 0.0
+set cell_power 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
@@ -36,17 +77,29 @@ foreach inst [$block getInsts] {
     set_pdnsim_inst_power -inst [$inst getName] -power $power -corner tt
     set macro_power [expr {$macro_power + $power}]
   } elseif {[$master isBlock]} {
-    set power [expr {$power_density * $area * 1e-6}]
+    set power [expr {[dict size $report_power] ? $tile_power : $power_density * $area * 1e-6}]
     set_pdnsim_inst_power -inst [$inst getName] -power $power -corner tt
     set macro_power [expr {$macro_power + $power}]
+  } elseif {[dict size $report_power]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $report_power $name] && [dict get $report_power $name] > 0} {
+      set power [dict get $report_power $name]
+      set_pdnsim_inst_power -inst [$inst getName] -power $power -corner tt
+      set cell_power [expr {$cell_power + $power}]
+    }
   } else {
     lappend cells $inst $area
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set cell_power [expr {$total - $macro_power}]
-foreach {inst area} $cells {
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_power * $area / $cell_area}] -corner tt
+if {[dict size $report_power]} {
+  set total [expr {$macro_power + $cell_power}]
+  set power_density [expr {$total / $die_area * 1e6}]
+} else {
+  set cell_power [expr {$total - $macro_power}]
+  foreach {inst area} $cells {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_power * $area / $cell_area}] -corner tt
+  }
 }
 puts [format "Power: %.1f mW over %.0f um2 (%.2f W/mm2): macros %.1f mW, top cells %.1f mW" \
   [expr {$total * 1e3}] $die_area $power_density [expr {$macro_power * 1e3}] [expr {$cell_power * 1e3}]]

@@ -67,6 +67,15 @@ set m9_strap_pitch 6.0
 # Rails join the M7 straps at one crossing in this many, in a diagonal
 # pattern, so that each rail is fed every that many strap pitches.
 set rail_stack_period 3
+set rail_stack_period_far 1
+set rail_stack_far 30.0
+# Sheet resistance of each layer (ohm a square) and resistance of each cut
+# (ohm) for the flow's IR estimate, which the kit's technology file leaves
+# out. They are the values that the sign-off's IR step prints in its run.
+set ir_ohms {
+  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+}
 set sram_m5_strap {width 0.12 pitch 2.7 spacing 0.072 offset 1.0}
 set sram_m6_strap {width 0.288 pitch 2.7 spacing 0.096 offset 0.5}
 
