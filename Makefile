@@ -310,15 +310,24 @@ ci-ir-placements: $(TILE)/8_finish.odb
 # Full sign-off
 # Rebuilds both levels to GDS from the sources, runs the sign-off command on
 # the tile, then on the top, and then the project's own checks that need the
-# routed levels. Each level's run records its figures in runs/signoff.csv.
+# routed levels. With RECORD=1, each level's run records its figures in
+# runs/signoff.csv.
 .PHONY: signoff signoff-tile signoff-top
 signoff: signoff-tile signoff-top check-flat-timing check-top-clock ci-tile-shift ci-top-shift ci-xcheck-rtl ci-ir-placements
 
 signoff-tile: tile
-	signoff run signoff/rce_tile.toml -j $(THREADS) --out $(SIGNOFF_TILE)
+	signoff run signoff/rce_tile.toml -j $(THREADS) $(if $(RECORD),--record) --out $(SIGNOFF_TILE)
 
-signoff-top: top
-	signoff run signoff/rce_top.toml -j $(THREADS) --out $(SIGNOFF_TOP)
+signoff-top: top check-bump-sources
+	signoff run signoff/rce_top.toml -j $(THREADS) $(if $(RECORD),--record) --out $(SIGNOFF_TOP)
+
+# The sign-off's power sources are the bumps of the top's grid: check them
+# against the grid stage's bump list, or write them from it.
+.PHONY: check-bump-sources bump-sources
+check-bump-sources: $(TOP_DIR)/3_pdn.odb
+	python3 flow/top_bumps_toml.py --bumps $(TOP_DIR)/bumps.csv --check signoff/rce_top.toml
+bump-sources: $(TOP_DIR)/3_pdn.odb
+	python3 flow/top_bumps_toml.py --bumps $(TOP_DIR)/bumps.csv --write signoff/rce_top.toml
 
 # Hand-off views of both levels
 include flow/handoff.mk

@@ -68,11 +68,22 @@ def main():
     parser.add_argument("--bumps", default="build/rce_top/bumps.csv")
     parser.add_argument("--settings", default="flow/top_settings.tcl")
     parser.add_argument("--check", metavar="TOML", help="compare the sources in this file with the bump list")
+    parser.add_argument("--write", metavar="TOML", help="replace the sources in this file with the bump list's")
     args = parser.parse_args()
 
     generated = "\n".join(render(sources(args.bumps, setting(args.settings, "bump_size"),
                                     int(setting(args.settings, "m9_straps")),
                                     setting(args.settings, "m9_strap_pitch")))).splitlines()
+    if args.write:
+        with open(args.write) as text:
+            lines = text.read().splitlines()
+        found = committed(args.write)
+        start = lines.index(HEADER)
+        lines[start:start + len(found)] = generated
+        with open(args.write, "w") as text:
+            text.write("\n".join(lines) + "\n")
+        print(f"bump sources: {args.write} rewritten from {args.bumps}")
+        return 0
     if not args.check:
         print("\n".join(generated))
         return 0

@@ -50,6 +50,12 @@ set scan_ports {scan_en test_mode scan_in* scan_out*}
 # With M8 straps every 10 um it was 6.9 and 11.1 mV. M7 straps must stay
 # closer than the narrowest SRAM (8.36 um), or it is left unconnected.
 set bump_pitch 40.0
+# The seven columns are shifted east of the centre, so that VSS, which has
+# one column fewer than VDD, stands nearer the spine's east end with the
+# traceback logic: in run R018 VSS dropped 14.1 mV there, 66 um beyond its
+# last column, and 10.2 mV at the west end, also 66 um beyond. A drop that
+# grows with the square of that distance evens out at a shift of 5.5 um.
+set bump_shift 5.5
 set bump_size 16.0
 set supply_mv 700.0
 set drop_budget_pct 1.9
