@@ -139,4 +139,19 @@ the grid stage's bump list by ``make bump-sources`` and checked by ``make
 check-bump-sources``, which failed as it should on the old sources (line 3:
 20.232 um against the list's 25.732 um) before they were written again.
 
-The sign-off of the shifted grid is run R019.
+The top was rebuilt on commit 5767027 and checked again with ``signoff run
+signoff/rce_top.toml -j 8 --only power,ir``::
+
+    PASS  power        5 of 5 items passed, 725 s
+    FAIL  ir           2 of 4 items passed, 1100 s
+            fail pending/drop/VSS: nothing fails under the pending row rce_top:ir:drop/VSS: remove the row
+            fail pending/drop/VDD: nothing fails under the pending row rce_top:ir:drop/VDD: remove the row
+    figures: power_mw=164.37
+
+    drop/VDD: 1.3243 % (at most 1.9), 9.27 mV at clkbuf_leaf_514_core_clk (231.12, 129.95)
+    drop/VSS: 1.7254 % (at most 1.9), 12.1 mV at clkbuf_leaf_494_core_clk (273.51, 145.34)
+
+Both rails pass; the two failures are the IR rows of the pending list,
+which were then taken off. Global routing of this layout left 286
+overflowing gcell edges (listed in pending), none short of tracks, and
+detailed routing 0 markers. The full sign-off of this grid is run R019.
