@@ -285,6 +285,7 @@ check-top-clock: $(TILE_LEF)
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) checks/clock_tree.tcl
 
 check-flat-timing:
+	@mkdir -p $(CI)
 	@failed=0; set -- $(TOP_MODES); while [ $$# -gt 0 ]; do mode=$$1 sdc=$$2; shift 2; \
 	  for corner in SS FF; do \
 	    echo "flat timing: $$mode at $$corner"; \
