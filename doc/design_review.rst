@@ -148,16 +148,20 @@ folder under ``tests/cases`` or the layout run that covers it.
      - The die follows the tile (292.464 um), and its seven centred bump
        columns put VDD at both ends; the spine is sized from the netlist at
        58% row use and stops at the die area goal of 80,500 um2
-     - Open: run R017 measured VDD 1.91% and VSS 3.30%, since VSS has one
-       column fewer and lies 48 um from the spine's east end
+     - Run R017 measured VDD 1.91% and VSS 3.30%. The cause was the
+       rails: pieces beside the SRAMs and at the die's ends were fed from
+       one end only (run R018). Every rail piece now keeps its end stacks,
+       the die's ends keep every stack, and the bump columns stand 5.5 um
+       east of the centre: VDD 1.32%, VSS 1.73% (runs R018, R019), and
+       at most 1.56% at any tile placement at 1.25 times peak power
    * - R3-3
      - Global routing left gcell edges over the derated capacity, in
        columns under the M7 straps where the candidate table is densest
      - medium
      - The rails' via stacks to the M7 straps are thinned to one in three;
-       the overflow fell from 359 to 69 edges, none short of tracks, and
-       stays listed
-     - Run R014; ``signoff/pending``
+       the overflow fell from 359 to 69 edges, none short of tracks. The
+       stacks that the IR drop then needed brought it to 286 (R019)
+     - Open: runs R014, R018, R019; ``signoff/pending``
    * - R3-4
      - The flow had no ECO stage for the last fixes on the routed database
      - medium
@@ -169,7 +173,8 @@ folder under ``tests/cases`` or the layout run that covers it.
      - medium
      - The ECO aims hold 5 ps past 0, and puts a buffer before each scan
        input that repair leaves under the margin
-     - Run R017 (flow +5.1 ps at FF before sign-off)
+     - Runs R017 and R019: the sign-off reads +1.8 and +1.5 ps at FF
+       (flow +5.0 ps); met, and still the thinnest figure
    * - R3-6
      - The input port's PEEK-decode mutant was argued, not shown, to be
        unobservable at the ports

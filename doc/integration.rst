@@ -125,8 +125,10 @@ Bump map
 The block is fed from M9 bumps of 16 um (``bump_size``) on a 40 um grid
 (``bump_pitch``). Columns alternate between VDD and VSS from the west,
 starting with VDD, so that every M9 strap lies under pads of one net and
-both tile rows see the same nets. The grid is centred on the die in both
-directions.
+both tile rows see the same nets. The rows are centred on the die, so the
+grid is symmetric about its horizontal centre line; the columns are
+centred and then shifted east by ``bump_shift`` (5.5 um), so that VSS,
+which has one column fewer, stands nearer the spine's east end.
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +146,8 @@ directions.
      - Columns x rows
      - |BUMPS|
    * - Centre of column ``c``
-     - (die width - (columns - 1) x 40 um) / 2 + 40 um x ``c``, VDD for
-       even ``c``
+     - (die width - (columns - 1) x 40 um) / 2 + 5.5 um + 40 um x ``c``,
+       VDD for even ``c``
      - |BUMP_X|
    * - Centre of row ``r``
      - (die height - (rows - 1) x 40 um) / 2 + 40 um x ``r``
@@ -610,8 +612,8 @@ The block has these other limits:
   hardened netlist fixes the whole IDCODE at 0x15CE0001, with the field
   [11:1] at 0.
 
-.. |RUN| replace:: R017
-.. |TILE_RUN| replace:: R016
+.. |RUN| replace:: R019
+.. |TILE_RUN| replace:: R019
 .. |TILE_W| replace:: 66.96 um
 .. |NOTCH_W| replace:: 16.74 um
 .. |TILE_PITCH| replace:: 75.168 um
@@ -627,24 +629,24 @@ The block has these other limits:
 .. |BUMP_COLUMNS| replace:: 7
 .. |BUMP_ROWS| replace:: 7
 .. |BUMPS| replace:: 49, 28 VDD and 21 VSS
-.. |BUMP_X| replace:: 26.232 to 266.232 um
+.. |BUMP_X| replace:: 31.732 to 271.732 um
 .. |BUMP_Y| replace:: 17.375 to 257.375 um
 .. |SOURCE_POINTS| replace:: 735
 .. |IR_TILE_VDD| replace:: 0.161%
 .. |IR_TILE_VSS| replace:: 0.169%
-.. |IR_TOP_VDD| replace:: 1.91% (fails)
-.. |IR_TOP_VSS| replace:: 3.30% (fails)
-.. |IR_PLACEMENT| replace:: not measured on this layout
-.. |IR_BOUND| replace:: not measured on this layout
-.. |POWER_TOP| replace:: 164.44 mW
+.. |IR_TOP_VDD| replace:: 1.32%
+.. |IR_TOP_VSS| replace:: 1.73%
+.. |IR_PLACEMENT| replace:: 1.56% (u_tile0 and the mirrored u_tile4, VSS)
+.. |IR_BOUND| replace:: 1.87% on VDD and 2.37% on VSS
+.. |POWER_TOP| replace:: 164.37 mW
 .. |POWER_TILE| replace:: 9.459 mW
-.. |CORE_CLOCK| replace:: not measured on this layout
-.. |FABRIC_CLOCK| replace:: not measured on this layout
-.. |TCK_CLOCK| replace:: not measured on this layout
+.. |CORE_CLOCK| replace:: 355.8 ps, 37.8 ps
+.. |FABRIC_CLOCK| replace:: 256.1 ps, 28.4 ps
+.. |TCK_CLOCK| replace:: 203.7 ps, 17.7 ps
 .. |TILE_CHAIN| replace:: 299 flops
 .. |TOP_CHAIN| replace:: 364 flops
 .. |PLACEMENT_FLAGS| replace:: 8 and 8
-.. |MACRO_OVERLAPS| replace:: 78,253
+.. |MACRO_OVERLAPS| replace:: 78,270
 .. |DRC_WINDOWS| replace:: 168 of the 840
-.. |HOLD_WNS| replace:: +1.8 ps
-.. |SETUP_WNS| replace:: +94.4 ps
+.. |HOLD_WNS| replace:: +1.5 ps
+.. |SETUP_WNS| replace:: +97.8 ps

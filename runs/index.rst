@@ -190,3 +190,23 @@ the sign-off deck's markers in rules that stock blocks keep.
      - 69 over the reserve, 0 over the tracks
      - 0 (168 of 840 windows)
      - 292.464 x 274.75 um, 19,668 um2 of top cells
+   * - R018
+     - 929f837, 5767027
+     - top, grid stage and sign-off power and IR only
+     - IR: VSS 2.02% with the rails fed at both ends; VDD 1.32%, VSS 1.73% with the bumps shifted
+     - +89.9 (flow)
+     - 0
+     - +5.0 (flow)
+     - 349; 286 over the reserve, 0 over the tracks
+     - not run
+     - 292.464 x 274.75 um
+   * - R019
+     - cbe81e0 (checks b0a9b81)
+     - both, make signoff from a fresh clone
+     - tile SIGNOFF PASS; top SIGNOFF OPEN on the two 'tool:' rows
+     - tile +186.7, top +97.8
+     - 0
+     - tile +9.9, top +1.5
+     - tile 0; top 286 over the reserve, 0 over the tracks
+     - 0, 0 (top 168 of 840 windows)
+     - 292.464 x 274.75 um, 19,481 um2 of top cells
