@@ -210,3 +210,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - tile 0; top 286 over the reserve, 0 over the tracks
      - 0, 0 (top 168 of 840 windows)
      - 292.464 x 274.75 um, 19,481 um2 of top cells
+   * - R020
+     - b0a9b81
+     - both, make handoff on the R019 layouts
+     - 35 views with MANIFEST.csv; SDCs read back within 0.039 ps of the sign-off
+     - as R019
+     - 0
+     - as R019
+     - n/a
+     - n/a
+     - n/a
