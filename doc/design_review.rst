@@ -187,5 +187,6 @@ folder under ``tests/cases`` or the layout run that covers it.
      - The sign-off's DRC drew 173 of the top's 864 windows a run
      - low
      - The drc check is run again on the final layout with other seeds
-     - Open: the runs with other seeds did not finish (168 of 840
-       windows in run R017)
+     - Open: seeds 2, 3 and 4 beside R019's draw, 0 judged markers in
+       each; 336 of 840 windows drawn (40.0%, run R021), so most of the
+       die is still undrawn

@@ -220,3 +220,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - n/a
      - n/a
      - n/a
+   * - R021
+     - 5767027 layout
+     - top, drc at seeds 2, 3, 4
+     - pass; 336 of 840 windows drawn over four runs (40.0%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged in each run
+     - n/a
