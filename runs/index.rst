@@ -230,3 +230,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - n/a
      - 0 judged in each run
      - n/a
+   * - R022
+     - b0a9b81
+     - both, make signoff from a fresh clone (release 1.0)
+     - tile SIGNOFF PASS; top SIGNOFF OPEN on the two 'tool:' rows; make stopped at ci-top-shift (no DEF given)
+     - as R019
+     - 0
+     - as R019
+     - as R019
+     - as R019
+     - as R019

@@ -11,7 +11,7 @@ It is built as eight hardened scoring tiles (`rce_tile`) and a top
 
 ![Routed top](doc/images/rce_top_routed.png)
 
-The picture shows the routed top (run R017): the eight tiles in two rows
+The picture shows the routed top (run R019): the eight tiles in two rows
 (the south row mirrored), each with the top's notch stage in its notch, and
 the spine with the pending SRAM (west), the two reference SRAMs (centre)
 and the two traceback pairs (east). `doc/images/` also holds the routed
@@ -20,91 +20,130 @@ images`, `make images-final` and `make ir-maps` write them.
 
 ## Status
 
-The scoring tile is routed on its 58% outline (66.96 x 80 um) and signed
-off: run R016 ends SIGNOFF PASS. The top is routed to GDS on the die that
-follows the tile (292.464 x 274.75 um), with an ECO stage on the routed
-database. Its full sign-off (run R017) fails on static IR drop, VSS 3.30%
-and VDD 1.91% against the top's 1.9% share, and is open on the rows of
-`signoff/pending`; the top is not signed off. Global routing of the top
-leaves 69 gcell edges over the router's derated capacity (listed in
-`signoff/pending`). Release 1.0 has not been made. The RTL is frozen at
-commit `7608ea5`. The figures below come from the commits and runs that
-`runs/index.rst` names; the rows still marked R010 or R011 were not
-measured again on the new outline.
+Release 1.0 is commit `b0a9b81`. Its sign-off, run R022, is `make signoff
+THREADS=8 RECORD=1` from a fresh clone of that commit: both levels rebuilt
+from the sources, the sign-off command on each, and the project's own
+checks on the routed levels. Both sign-offs reached the verdicts of run
+R019 (a fresh clone of the commit before, whose figures the table gives),
+but the make stopped at `ci-top-shift`, which got no DEF in a fresh build
+(the Makefile takes `TOP_DEF` before the top's DEF exists), so
+`ci-top-shift`, `ci-xcheck-rtl` and `ci-ir-placements` ran only in R019.
+Until that is fixed, `make signoff` from a clean checkout does not run to
+its end: an open miss of the release.
+
+- The scoring tile signs off: SIGNOFF PASS on its 58% outline (66.96 x 80
+  um).
+- The top is open only on the two rows of `signoff/pending` whose reason
+  starts with 'tool:' (the placement and macros checks read each tile by
+  its bounding box, and so count the notch cells); SIGNOFF OPEN, not
+  signed off. Every other check of the top passes, static IR drop included
+  (VDD 1.32%, VSS 1.73% of the 1.9% share).
+- Global routing of the top leaves 286 gcell edges over the router's
+  derated capacity, none short of free tracks; detailed routing is clean.
+  This miss of the project's closure goal is listed in `signoff/pending`.
+- The RTL is frozen at commit `7608ea5`.
+
+`make handoff RUN=R019` builds the hand-off views of both levels from
+those layouts (run R020, with their checksums). The figures below come from the commits and runs that
+`runs/index.rst` names; a row that names an older run was not measured
+again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (cycles per segment, 16 candidates) | (216 + B)/2 = 126 at a band width of 36 | 126 | R017, bench `+test=workload` |
+| Throughput (cycles per segment, 16 candidates) | (216 + B)/2 = 126 at a band width of 36 | 126 | R019, bench `+test=workload` |
 | Band width | 24 to 36 | 36 | R001 |
-| Clocks | core 1.1 GHz, fabric 800 MHz, TCK 25 MHz, shift 100 MHz | 0.909, 1.25, 40 and 10 ns in the SDC of each mode | R010 |
-| Setup at SS, every mode | met | tile +186.7 ps; top +94.4 ps (func, mbist), shift +4.4 ns; TNS 0 | R016, R017 |
-| Hold at FF and SS, every mode | met | tile +9.9 ps; top +1.8 ps at FF, +4.5 ps at SS; TNS 0 | R016, R017 |
-| Flat timing, top with the tiles' netlists and parasitics | met | setup +94.0 ps, hold +1.7 ps (SS), +1.8 ps (FF), every mode | R017, `make check-flat-timing` |
-| Port budgets | 480, 455 and 625 ps | as specified, from the mean clock arrival; sign-off `sdc` and `slack` pass | R010 |
-| Clock skew and insertion (own script, extracted, SS) | reported | tile core_clk 141 ps, skew 4.2 ps; top core_clk 354.7 ps mean, skew 38.7 ps; fabric_clk 234.4 ps, 9.4 ps | R008, R010 |
-| Tile cells (planned) | about 28,000 | 17,835 synthesized, 18,476 routed | R008 |
-| Top's own cells (planned) | about 88,000 (sign-off bar 176,000) | 87,730 synthesized, buffers and ties aside; 107,049 placed with the tree, repair and ECO buffers | R017 |
-| All cells, both levels | about 242,000 | 255,061 placed (8 tiles and the top) | R010 |
-| Tile utilization (over the L shape) | 58% | 58.16% routed, 57.21% placed | R012, R016 |
-| Tile size | two bump pitches tall; goal 5,400 um2 | 66.96 x 80 um (5,356.8 um2), notch 16.74 x 20 um | R016 |
-| Die | goal 80,500 um2 | 292.464 x 274.75 um (80,354 um2), spine 114.75 um | R017 |
-| Channels between tiles | at most 10 um | 8.2 um | R010 |
-| Routing | no overflow, no DRC | tile 0; top 0 router markers, 69 gcell edges over the 25% reserve, none over the free tracks (open) | R016, R017 |
-| SLVT share | at most 25% of cells | tile 0.12%, top 1.40%, overall 0.65% | R017 |
-| Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 364; all shift (own simulation) | R010 |
-| Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.827 mW; top 167.42 mW with the tiles (estimate: SRAM power assumed); lanes scoring 100.0% of the steady part | R011 |
-| Static IR drop, tile | 0.5% share | 0.138% VDD, 0.131% VSS | R011 |
-| Static IR drop, top | 1.9% share | VDD 1.91%, VSS 3.30% (fails; estimate, SRAM power assumed) | R017 |
-| Static IR drop, each tile placement at 1.25 x peak | 3% per rail | worst 0.83% (u_tile3 VDD), mirrored worst 0.82% (u_tile7 VDD); 2.41% bound from the top's worst drop anywhere | R011, `make ci-ir-placements` |
-| Coverage | 90% lines and branches | tile passes; top lines 99.2%, branches 97.0% | R008, R010 |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 16 of 20; the survivor is proved equal at the ports (R015) | R017 |
-| Memory BIST on the routed netlist | passes | `mbist` and a planted read-destructive fault in each SRAM kind pass in the sign-off's `gatesim` on the final netlist | R017 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | tile PASS; top SIGNOFF FAIL on IR drop, open on two 'tool:' rows | R016, R017 |
+| Clocks | core 1.1 GHz, fabric 800 MHz, TCK 25 MHz, shift 100 MHz | 0.909, 1.25, 40 and 10 ns in the SDC of each mode | R019 |
+| Setup at SS, every mode | met | tile +186.7 ps; top +97.8 ps (func, mbist), shift +4.42 ns; TNS 0 | R019 |
+| Hold at SS, TT and FF, every mode | met | tile +31.2, +16.6, +9.9 ps; top +8.9, +6.2, +1.5 ps; TNS 0 | R019 |
+| Flat timing, top with the tiles' netlists and parasitics | met | setup +94.5 ps, hold +9.0 ps (SS) and +1.5 ps (FF), every mode | R019, `make check-flat-timing` |
+| Port budgets | 480, 455 and 625 ps | as specified, from the mean clock arrival; sign-off `sdc` and `slack` pass | R019 |
+| Clock insertion and skew (own script, extracted, SS) | reported | tile core_clk 143.5 ps mean, skew 6.4 ps; top core_clk 355.8 ps, 37.8 ps; fabric_clk 256.1 ps, 28.4 ps; tck 203.7 ps, 17.7 ps | R019 |
+| Tile cells (planned) | about 28,000 | 17,835 synthesized, 18,431 placed | R019 |
+| Top's own cells (planned) | about 88,000 (sign-off bar 176,000) | 87,730 synthesized, buffers and ties aside; 105,015 placed with the tree, repair and ECO buffers | R019 |
+| All cells, both levels | about 242,000 | 252,463 placed (8 tiles and the top) | R019 |
+| Tile utilization (over the L shape) | 58% | 58.17% routed | R019, `make ci-tile-floorplan` on the routed DEF |
+| Tile size | two bump pitches tall; goal 5,400 um2 | 66.96 x 80 um (5,356.8 um2), notch 16.74 x 20 um | R019 |
+| Die | goal 80,500 um2 | 292.464 x 274.75 um (80,354 um2), spine 114.75 um | R019 |
+| Channels between tiles | at most 10 um | 8.208 um | R019 |
+| Routing | no overflow, no DRC | tile: 0 overflow, 0 markers; top: 0 router markers, 286 gcell edges over the 25% reserve, none over the free tracks (open) | R019 |
+| DRC | no error beyond a stock block's | 0 at both levels; the top's draws at four seeds cover 336 of its 840 windows (40.0%) | R019, R021 |
+| SLVT share | at most 25% of cells | tile 0.10%, top 0.98%, overall 0.47% | R019 |
+| Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 364; all shift (own simulation) | R019 |
+| Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.459 mW (its own bench); top 164.37 mW with the tiles (estimate: SRAM power assumed) | R019 |
+| Static IR drop, tile | 0.5% share | VDD 0.161% (1.12 mV), VSS 0.169% (1.19 mV) | R019 |
+| Static IR drop, top | 1.9% share | VDD 1.32% (9.27 mV), VSS 1.73% (12.1 mV) (estimate, SRAM power assumed) | R019 |
+| Static IR drop, each tile placement at 1.25 x peak | 3% per rail | worst 1.56% (u_tile0 VSS; mirrored u_tile4 VSS 1.56%); bounds from the top's worst drop anywhere 1.87% VDD, 2.37% VSS | R019, `make ci-ir-placements` |
+| Coverage | 90% lines and branches | tile 100%, 100%; top lines 99.2%, branches 97.0% | R019 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 100%, 90%; top 29 of 30, 16 of 20 (survivors below) | R019 |
+| Memory BIST on the routed netlist | passes | `mbist` and a planted read-destructive fault in each SRAM kind pass in the sign-off's `gatesim` on the final netlist | R019 |
+| Planted faults (deliberate test bugs) | caught | 3 of 3 | R019 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | tile PASS; top OPEN on the two 'tool:' rows only | R019 |
 
-![Top VDD drop](doc/images/rce_top_ir_VDD.png)
+![Top VSS drop](doc/images/rce_top_ir_VSS.png)
 
-The map shows the top's VDD drop at each cell pin at the peak load (run
-R011), white at none and red at the top's 1.9% share. The worst drop, 1.79%,
-is ringed at the spine's east end, 31.5 um from the nearest VDD feed point.
-It is an estimate, because it rests on the SRAMs' assumed power.
-`doc/ir_maps.rst` holds the maps of both levels and rails with their
-captions.
+The map shows the top's VSS drop at each cell pin at the peak load (run
+R019), white at none and red at the top's 1.9% share. The worst drop,
+1.73%, is ringed at the spine's east end. It is an estimate, because it
+rests on the SRAMs' assumed power. `doc/ir_maps.rst` holds the maps of both
+levels and rails with their captions.
+
+### Memory BIST at core speed
+
+The memory BIST runs on `core_clk` and is started through the TAP: the
+bench loads `MBIST_CTRL` (instruction 1000), waits, and reads
+`MBIST_STATUS` (1001), as the interface describes. Its operation at core
+speed is covered by two means, and no at-speed simulation with delays is
+made:
+
+- static timing in the `mbist` mode at SS and FF with extracted
+  parasitics: setup +97.8 ps at SS, hold +1.5 ps at FF, in the sign-off
+  (run R019) and in the flat timing with the tiles' netlists;
+- simulation of the final routed netlist without delays, in the
+  sign-off's `gatesim` (run R019): `+test=mbist` passes with all seven
+  SRAMs, and `+test=mbist_fault` detects a planted dynamic
+  read-destructive fault in one SRAM of each kind (`u_pending_arb`,
+  `u_ref_arb0`, `u_traceback1` SRAM 1), each from four start states.
 
 Open items are listed in `signoff/pending`, with their figures and causes.
 Two of them are limits of the sign-off command (rows whose reason starts
 with 'tool:'): its placement and macros checks judge each tile by its
 bounding box, and so count the top's notch cells, which the L-shaped tile
-leaves room for, as overlaps. The project's outline check
-(`flow/top_check_outline.py`, and `checks/floorplan_targets.py --level
-rce_top`) stands in for them: every notch stage lies in its own notch and
-no other top cell lies inside a tile's L outline.
+leaves room for, as overlaps (8 and 8 findings, and 78,270 overlaps, in
+R019). The project's outline check (`flow/top_check_outline.py`, and
+`checks/floorplan_targets.py --level rce_top`) stands in for them: every
+notch stage lies in its own notch and no other top cell lies inside a
+tile's L outline.
 
 Open items and known weaknesses:
 
-- The top's static IR drop fails (run R017): VSS 3.30% at the spine's east
-  end, 48 um from the nearest of the three VSS bump columns that the seven
-  centred columns of the narrower die leave, and VDD 1.91%. The bump grid
-  needs a column of each rail near both ends of the spine. The IR check at
-  each tile placement (`make ci-ir-placements`) was not run on this layout.
-- Global routing of the top leaves 69 gcell edges over the router's 25%
-  reserve, none short of free tracks, in columns under the M7 straps where
-  the candidate table is densest (run R014); detailed routing is clean.
-- The input port's PEEK-decode mutant survives in the sign-off. It is
-  proved equal at `rce_input`'s ports under the interface's input rules by
-  k-induction (run R015, `tools/mutant_equiv.sh`); the equivalence checker
-  could not decide it, and the proof assumes that the encoder retires each
-  segment once.
-- The top's hold at FF is +1.8 ps in the sign-off, with the ECO aiming 5 ps.
+- Global routing of the top leaves 286 gcell edges over the router's 25%
+  reserve (R019), none short of free tracks, between the third column's
+  north tile and the reference SRAMs, where the candidate table is densest;
+  detailed routing is clean. The rails' via stacks block M4 and M6 tracks;
+  the stacks that the IR drop needs (run R018) raised the figure from 69.
+- Four control mutants survive in the top's run and have no better test
+  yet: three in the tile's score cell (lanes that the top's bench drives
+  little; the tile's own run kills every mutant of its draw) and one in
+  the memory BIST's DRAIN state (`rce_mbist.sv` line 191). The input port's
+  PEEK-decode mutant is proved equal at `rce_input`'s ports under the
+  interface's input rules by k-induction (run R015, `tools/mutant_equiv.sh`);
+  the equivalence checker could not decide it.
+- The top's hold at FF is +1.5 ps in the sign-off and in the flat timing,
+  with the ECO aiming 5 ps.
 - The tile's power is that of its own bench (9.46 mW), 3.7% under a tile's
   power in the top's peak run (run R011, 9.83 mW).
-- The SRAMs are black boxes in the GDS and in LVS, and their power is the
-  specification's estimate, counted on top of their Liberty power, so the
-  top's power and drops are high estimates.
-- The sign-off's DRC samples 168 of the top's 840 windows a run; runs with
-  other seeds were started on the final layout and not finished in this
-  session (R018 is not recorded).
-- `make handoff` was tested on the layouts of R010 (run R013) and not run on
-  the final ones. Release 1.0 has not been made.
+- The SRAMs are black boxes in the GDS, in DRC and in LVS, and their power
+  is the specification's estimate, counted on top of their Liberty power,
+  so the top's power and drops are high estimates.
+- The sign-off's DRC samples 168 of the top's 840 windows a run; four
+  draws (R019 and seeds 2 to 4, run R021) covered 336 windows (40.0%), with
+  0 markers in judged rules. Most of the die has not been drawn.
+- The IR estimate of the flow (`make ir-top`, `flow/top_ir.tcl`) read the
+  top's worst VSS drop 3.2 mV under the sign-off on the first layout of
+  R018, so only the sign-off judges the drop.
+- `lock` was not applicable in the fresh clone of R019, which sits outside
+  the project's folder; it passed in the project's folder on the same
+  limits.
 - Reads with no place in the reference, all sent through traceback, keep
   the lanes busy in only 78% of the cycles, because the traceback walk
   waits for the encoder (run R011).
@@ -124,8 +163,9 @@ It runs the function checks of both levels (`signoff run ... --only
 lock,design,bench,mutants`), the tile's flow through routing with a check
 of its logs, the equivalence of the placed tile to its RTL, the early
 sign-off of both levels, and the project's own checks in `checks/` with
-their self-test. The last CI run from a fresh clone, on commit `72620f0`,
-passed 14 of 14 steps. Other targets:
+their self-test. The last CI run from a fresh clone (`.ci/run` with an
+empty `HOME`), on commit `23d4a65`, passed 14 of 14 steps; the commits
+after it change records and documents only. Other targets:
 
 | Target | Result |
 |---|---|
@@ -135,13 +175,14 @@ passed 14 of 14 steps. Other targets:
 | `make top-views` | The top's abstract and its SS, TT and FF timing views, in `build/rce_top/handoff/` |
 | `make eco-tile`, `make eco-top` | A level through its ECO stage, the repair of the extracted routed wires (`7_1_eco.odb`), with the figures before and after in `reports/7_1_eco_changes.txt` |
 | `make handoff RUN=R0NN` | Both levels' hand-off views in `build/handoff/`: GDS, LEF, Liberty, netlists, SPEF and a stand-alone SDC for each mode and corner, with `MANIFEST.csv`; the SDCs are read back and compared with the sign-off's slack |
-| `make signoff` | Both levels to GDS, the sign-off of each, and the project's routed checks |
+| `make signoff` | Both levels to GDS, the sign-off of each, and the project's routed checks; `RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make check-bump-sources`, `make bump-sources` | Compare the sign-off's power sources in `signoff/rce_top.toml` with the grid stage's bump list, or write them from it |
 | `make check-flat-timing` | Flat timing of the top with the tiles' netlists and parasitics, each mode at SS and FF, from the sign-off runs' outputs |
 | `make check-top-clock`, `make ci-tile-clock` | Insertion delay and skew of each clock on the routed levels |
 | `make ci-ir-placements` | IR drop at each of the eight tile placements at 1.25 times peak power |
 | `make ir-maps TILE_RUN=R011 TOP_RUN=R011` | The IR maps in `doc/images/` and their captions in `doc/ir_maps.rst`, from the last sign-off runs |
 | `make images-final` | The routed pictures in `doc/images/` |
-| `make ir-top` | The top's own IR estimate on the placed top at an assumed 1.5 W/mm2 |
+| `make ir-top` | The flow's IR estimate on the placed top, at an assumed 1.5 W/mm2, or with `IR_POWER` (a power report) and `IR_TILE_MW` at each cell's power; `IR_REGRID=1` rebuilds the grid from the settings first. Only the sign-off judges the drop |
 
 Make `build/` a link to a folder with room (about 5 GB), for example
 `ln -s /var/cache/chapala-build build`.
