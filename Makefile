@@ -311,10 +311,14 @@ ci-ir-placements: $(TILE)/8_finish.odb
 # Full sign-off
 # Rebuilds both levels to GDS from the sources, runs the sign-off command on
 # the tile, then on the top, and then the project's own checks that need the
-# routed levels. With RECORD=1, each level's run records its figures in
-# runs/signoff.csv.
+# routed levels. Those run in a second make, which reads this file again
+# once the routed DEFs and the sign-off's outputs exist, since the names of
+# both are taken when the file is read, and goes on past a failing check.
+# With RECORD=1, each level's run records its figures in runs/signoff.csv.
 .PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top check-flat-timing check-top-clock ci-tile-shift ci-top-shift ci-xcheck-rtl ci-ir-placements
+signoff: signoff-tile signoff-top
+	@[ -f $(TOP_DIR)/8_finish.def ] || { echo "signoff: $(TOP_DIR)/8_finish.def is missing"; exit 1; }
+	$(MAKE) --no-print-directory -k check-flat-timing check-top-clock ci-tile-shift ci-top-shift ci-xcheck-rtl ci-ir-placements
 
 signoff-tile: tile
 	signoff run signoff/rce_tile.toml -j $(THREADS) $(if $(RECORD),--record) --out $(SIGNOFF_TILE)
