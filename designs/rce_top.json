@@ -103,7 +103,7 @@
       "+test=fabric_reset +seed=9",
       "+test=all_resets +seed=10",
       "+test=mbist",
-      "+test=mbist_fault +drdf_inst=u_pending_arb +drdf_addr=63 +drdf_reads=4",
+      "+test=mbist_fault +drdf_inst=u_pending_arb +drdf_addr=63 +drdf_reads=4 +cf_inst=u_ref_arb1 +cf_aggressor=254 +cf_victim=255",
       "+test=mbist_fault +drdf_inst=u_ref_arb0 +drdf_addr=5 +drdf_reads=3",
       "+test=mbist_fault +drdf_inst=u_traceback1.sram[1] +drdf_addr=130 +drdf_reads=2"
     ]

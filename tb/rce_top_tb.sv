@@ -879,7 +879,7 @@ module rce_top_tb;
     run_traffic("smoke");
   endtask
 
-  // MBIST_STATUS index of the SRAM that +drdf_inst names, or -1
+  // MBIST_STATUS index of the SRAM that +drdf_inst or +cf_inst names, or -1
   function automatic int fault_sram(string name);
     case (name)
       "u_pending_arb": return 0;
@@ -893,28 +893,42 @@ module rce_top_tb;
     endcase
   endfunction
 
-  // A run with every SRAM must fail on the faulty one alone. A second run
-  // with that SRAM masked off must pass.
+  // A run with every SRAM must fail on the faulty ones alone. A second run
+  // with those SRAMs masked off must pass. A coupling fault from the word
+  // below into the top word shows only at the last read of the checkerboard
+  // pass, so it fails the run only if the BIST waits for that read's result.
   task automatic test_mbist_fault();
     logic [15:0] status;
     logic [7:0] previous;
     logic [6:0] expected;
     logic [6:0] mask;
     string name;
+    string coupled;
     int faulty;
 
     name = "";
+    coupled = "";
     void'($value$plusargs("drdf_inst=%s", name));
+    void'($value$plusargs("cf_inst=%s", coupled));
     faulty = fault_sram(name);
     if (faulty < 0) begin
       abort($sformatf("+drdf_inst=%s names none of the seven SRAMs", name));
     end
     expected = 7'(1 << faulty);
+    $display("read-destructive fault in %s, SRAM %0d", name, faulty);
+    if (coupled != "") begin
+      faulty = fault_sram(coupled);
+      if (faulty < 0) begin
+        abort($sformatf("+cf_inst=%s names none of the seven SRAMs", coupled));
+      end
+      expected |= 7'(1 << faulty);
+      $display("coupling fault in %s, SRAM %0d", coupled, faulty);
+    end
     power_on();
     tap_idle();
 
     // run on all seven
-    $display("MBIST run with a planted fault in %s, SRAM %0d must fail", name, faulty);
+    $display("MBIST run with planted faults, fail bits %b expected", expected);
     mbist_write(MBIST_RUN_ALL, previous);
     mbist_wait(status);
     if (status[2] !== 1'b0) begin
@@ -925,13 +939,13 @@ module rce_top_tb;
     end
     mbist_write(8'h00, previous);
 
-    // run without the faulty SRAM
+    // run without the faulty SRAMs
     mask = ~expected;
-    $display("MBIST run with SRAM %0d masked off, mask %b", faulty, mask);
+    $display("MBIST run with the faulty SRAMs masked off, mask %b", mask);
     mbist_write({mask, 1'b1}, previous);
     mbist_wait(status);
     if (status[2] !== 1'b1 || status[9:3] !== 7'd0) begin
-      miss($sformatf("MBIST failed with the faulty SRAM masked off: status %h", status));
+      miss($sformatf("MBIST failed with the faulty SRAMs masked off: status %h", status));
     end
     mbist_write(8'h00, previous);
     if (previous !== {mask, 1'b1}) begin

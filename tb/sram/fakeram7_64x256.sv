@@ -20,6 +20,12 @@ module fakeram7_64x256 (
   int reads_seen;
   string fault_inst;
 
+  // planted coupling fault
+  bit coupling_planted;
+  int coupling_aggressor;
+  int coupling_victim;
+  string coupling_inst;
+
   function automatic bit path_contains(string path, string text);
     for (int i = 0; i + text.len() <= path.len(); i++) begin
       if (path.substr(i, i + text.len() - 1) == text) begin
@@ -45,6 +51,22 @@ module fakeram7_64x256 (
     end
   end
 
+  // plant the fault from +cf_inst, +cf_aggressor and +cf_victim
+  initial begin
+    coupling_planted = 1'b0;
+    coupling_aggressor = 0;
+    coupling_victim = 0;
+    if ($value$plusargs("cf_inst=%s", coupling_inst) && $value$plusargs("cf_aggressor=%d", coupling_aggressor)
+        && $value$plusargs("cf_victim=%d", coupling_victim)) begin
+      if (path_contains($sformatf("%m"), coupling_inst) && coupling_aggressor >= 0 && coupling_aggressor < DEPTH
+          && coupling_victim >= 0 && coupling_victim < DEPTH && coupling_victim != coupling_aggressor) begin
+        coupling_planted = 1'b1;
+        $display("%m: coupling fault planted, a write that takes bit 0 of word %0d from 1 to 0 clears bit 0 of word %0d",
+                 coupling_aggressor, coupling_victim);
+      end
+    end
+  end
+
   // The fault stays armed only while word fault_addr is written and then
   // read on every following cycle. Any other access or an idle cycle
   // disarms it.
@@ -53,6 +75,9 @@ module fakeram7_64x256 (
       mem[addr_in] <= wd_in;
       fault_armed <= fault_planted && int'(addr_in) == fault_addr;
       reads_seen <= 0;
+      if (coupling_planted && int'(addr_in) == coupling_aggressor && mem[addr_in][0] && !wd_in[0]) begin
+        mem[coupling_victim][0] <= 1'b0;
+      end
     end else if (ce_in) begin
       if (fault_armed && int'(addr_in) == fault_addr && reads_seen + 1 == fault_reads) begin
         mem[addr_in][0] <= ~mem[addr_in][0];
