@@ -786,6 +786,38 @@ consecutive copies, which reach both traceback lanes.
     return case
 
 
+# Case lane_diagonals: every diagonal of the band in every lane
+def case_lane_diagonals():
+    case = Case("lane_diagonals", 1013, """
+Segments of 32 bases, each with one candidate whose window holds the read on
+one diagonal, with one substituted base between bases 10 and 21. Each slot
+gets a read on every diagonal 0 to B-1, and each read goes in as two
+consecutive copies, which the engine spreads over both lane groups, so that
+every lane ends a segment on every diagonal. Threshold 0 makes every record
+raw, with the lane's best score of 1 in its header.
+""")
+    reference = case.add_reference(REF_MAIN, 65536)
+    case.clear_index(INDEX_LARGE, 13)
+    case.configure(window=4, threshold=0, index_log2=13, ref_length=65536,
+                   index_base=INDEX_LARGE, ref_base=REF_MAIN)
+    for slot in range(16):
+        for diagonal in range(rm.BAND_WIDTH):
+            while True:
+                cs = case.rng.randrange(1000, 64000)
+                bases = case.diagonal_read(reference, cs, diagonal, 32, 32, 0)
+                changed = case.rng.randrange(10, 22)
+                bases[changed] = (bases[changed] + case.rng.randrange(1, 4)) & 3
+                words = case.lone_candidate(bases, slot, cs)
+                if words is None:
+                    continue
+                outcome = case.preview(bases)
+                if outcome.best == slot and outcome.end == diagonal and outcome.best_score == 1:
+                    break
+                case.empty_buckets(words)
+            case.send_copies(bases, 2)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "peak": case_peak,
@@ -799,6 +831,7 @@ CASES = {
     "reset_b": case_reset_b,
     "lane_slots": case_lane_slots,
     "window_before": case_window_before,
+    "lane_diagonals": case_lane_diagonals,
 }
 
 
@@ -838,6 +871,9 @@ def check_coverage(name, stats):
         need(kinds[0] == 32 and kinds[2] == 64, "32 aligned and 64 raw records")
     if name == "window_before":
         need(kinds[0] == stats["records"] == 8, "8 aligned records")
+    if name == "lane_diagonals":
+        need(stats["candidates"] == stats["records"] == 32 * rm.BAND_WIDTH, "one candidate in every segment")
+        need(kinds[2] == stats["records"], "every record raw over threshold")
     return problems
 
 

@@ -305,6 +305,21 @@ def test_lone_candidate_cases():
         assert 120 <= best.vlo < best.vhi == len(outcome.segment.bases) + rm.BAND_WIDTH - 1
 
 
+def test_lane_diagonal_sweep():
+    import gen_cases
+    case = gen_cases.case_lane_diagonals()
+    for word, (slots, _) in case.buckets.items():
+        case.words[word] = sum(entry << (32 * m) for m, entry in enumerate(slots))
+    outcomes = rm.run_model(case.beats, rm.Memory(case.words, case.errors))
+    # every slot ends once on every diagonal, twice over, with score 1
+    ends = [(outcome.best, outcome.end) for outcome in outcomes]
+    assert ends == [(slot, d) for slot in range(16) for d in range(rm.BAND_WIDTH) for _ in range(2)]
+    assert all(o.kind == rm.KIND_OVER_THRESHOLD and o.score == 1 for o in outcomes)
+    for outcome in outcomes:
+        filled = [c.slot for c in outcome.candidates if c is not None and c.window is not None]
+        assert filled == [outcome.best]
+
+
 def main():
     tests = [(name, item) for name, item in sorted(globals().items()) if name.startswith("test_")]
     passed = failed = 0

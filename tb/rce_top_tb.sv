@@ -983,6 +983,7 @@ module rce_top_tb;
       "indel": begin
         test_plain("indel_edge", 64, 0, 0, 0, 0, 1);
         run_next_case("lane_slots");
+        run_next_case("lane_diagonals");
       end
       "pages": test_plain("page_ends", 64, 10, 10, 0, 0, 1);
       "core_reset": test_core_reset();
