@@ -240,3 +240,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - as R019
      - as R019
      - as R019
+   * - R023
+     - 68bf5e7, e145495
+     - top, bench and mutants
+     - control mutants 16 of 20 before, 20 of 20 after (case lane_diagonals, planted coupling fault)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -74,7 +74,7 @@ again.
 | Static IR drop, top | 1.9% share | VDD 1.32% (9.27 mV), VSS 1.73% (12.1 mV) (estimate, SRAM power assumed) | R019 |
 | Static IR drop, each tile placement at 1.25 x peak | 3% per rail | worst 1.56% (u_tile0 VSS; mirrored u_tile4 VSS 1.56%); bounds from the top's worst drop anywhere 1.87% VDD, 2.37% VSS | R019, `make ci-ir-placements` |
 | Coverage | 90% lines and branches | tile 100%, 100%; top lines 99.2%, branches 97.0% | R019 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 100%, 90%; top 29 of 30, 16 of 20 (survivors below) | R019 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 100%, 90%; top 29 of 30, 20 of 20 (the survivor is below) | R019, top R023 |
 | Memory BIST on the routed netlist | passes | `mbist` and a planted read-destructive fault in each SRAM kind pass in the sign-off's `gatesim` on the final netlist | R019 |
 | Planted faults (deliberate test bugs) | caught | 3 of 3 | R019 |
 | Sign-off (`signoff run`) | SIGNOFF PASS at both levels | tile PASS; top OPEN on the two 'tool:' rows only | R019 |
@@ -103,6 +103,9 @@ made:
   SRAMs, and `+test=mbist_fault` detects a planted dynamic
   read-destructive fault in one SRAM of each kind (`u_pending_arb`,
   `u_ref_arb0`, `u_traceback1` SRAM 1), each from four start states.
+  Since run R023 the first of those runs also plants a coupling fault in
+  `u_ref_arb1` that only the run's last read sees, checked on the RTL
+  only.
 
 Open items are listed in `signoff/pending`, with their figures and causes.
 Two of them are limits of the sign-off command (rows whose reason starts
@@ -121,13 +124,13 @@ Open items and known weaknesses:
   north tile and the reference SRAMs, where the candidate table is densest;
   detailed routing is clean. The rails' via stacks block M4 and M6 tracks;
   the stacks that the IR drop needs (run R018) raised the figure from 69.
-- Four control mutants survive in the top's run and have no better test
-  yet: three in the tile's score cell (lanes that the top's bench drives
-  little; the tile's own run kills every mutant of its draw) and one in
-  the memory BIST's DRAIN state (`rce_mbist.sv` line 191). The input port's
-  PEEK-decode mutant is proved equal at `rce_input`'s ports under the
-  interface's input rules by k-induction (run R015, `tools/mutant_equiv.sh`);
-  the equivalence checker could not decide it.
+- One mutant of the top's draw survives: the input port's PEEK decode,
+  which is proved equal at `rce_input`'s ports under the interface's input
+  rules by k-induction (run R015, `tools/mutant_equiv.sh`); the
+  equivalence checker could not decide it. The four control survivors of
+  R019 are caught since run R023, by the case `lane_diagonals` and a
+  planted coupling fault, which have not yet run in the sign-off's
+  `gatesim`.
 - The top's hold at FF is +1.5 ps in the sign-off and in the flat timing,
   with the ECO aiming 5 ps.
 - The tile's power is that of its own bench (9.46 mW), 3.7% under a tile's
