@@ -353,6 +353,25 @@ dict for {index fence} $fences {
   puts "Notch $index: $count cells of its stage fenced in"
 }
 
+# Keep the notches' mouths clear
+# The wires from a notch stage to its tile's pins leave the notch at its
+# spine-side east corner and run along the tile's edge. Cells there would
+# take the tracks that they need.
+lassign $notch_mouth mouth_west mouth_east mouth_depth
+dict for {index fence} $fences {
+  lassign $fence x0 y0 x1 y1
+  set east [expr {$x1 + $margin}]
+  if {$y0 == $spine_top} {
+    set mouth [list [expr {$east - [to_dbu $mouth_west]}] [expr {$spine_top - [to_dbu $mouth_depth]}] \
+      [expr {$east + [to_dbu $mouth_east]}] $spine_top]
+  } else {
+    set mouth [list [expr {$east - [to_dbu $mouth_west]}] $spine_bottom \
+      [expr {$east + [to_dbu $mouth_east]}] [expr {$spine_bottom + [to_dbu $mouth_depth]}]]
+  }
+  odb::dbBlockage_create $block {*}$mouth
+}
+puts "Notch mouths: [dict size $fences] blockages of $mouth_west + $mouth_east by $mouth_depth um"
+
 # Routing tracks
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $routing_layers
@@ -373,8 +392,11 @@ set_io_pin_constraint -pin_names [port_names $east_ports] \
   -region right:[to_um $spine_bottom]-[to_um $spine_top]
 set_io_pin_constraint -pin_names [port_names $tap_ports] \
   -region top:[to_um [lindex $north_channel_01 0]]-[to_um [lindex $north_channel_01 1]]
-set_io_pin_constraint -pin_names [port_names $fabric_ports] \
+set_io_pin_constraint -pin_names [port_names $north_clock_ports] \
   -region top:[to_um [lindex $north_channel_12 0]]-[to_um [lindex $north_channel_12 1]]
+set north_channel_23 [list [expr {2 * $pitch + $tile_width}] [expr {3 * $pitch}]]
+set_io_pin_constraint -pin_names [port_names $axi_ports] \
+  -region top:[to_um [lindex $north_channel_23 0]]-[to_um [lindex $north_channel_23 1]]
 set_io_pin_constraint -pin_names [port_names $scan_ports] -region bottom:*
 place_pins -hor_layers $edge_hor_layers -ver_layers $edge_ver_layers
 

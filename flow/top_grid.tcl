@@ -56,7 +56,7 @@ for {set strap 0} {$strap < $m9_straps} {incr strap} {
 # wide straps, hence the cut pitches, also for V6 in the stacks from the
 # rails.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns $rail_stack_columns
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -107,7 +107,7 @@ proc via_name {box} {
   }
   return [$via getName]
 }
-set stack_patterns {VIA23_* VIA34_* VIA45_1_7_* via5_6_24_32_* via6_7_544_54_*}
+set stack_patterns {VIA23_* VIA34_* VIA45_* via5_6_24_32_* via6_7_*_54_*}
 foreach net {VDD VSS} {
   set stacks {}
   set pads {}

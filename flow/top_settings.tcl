@@ -30,6 +30,9 @@ set traceback_master fakeram7_256x32
 set sram_halo 1.0
 # Room at the west and east ends for the stream port registers
 set end_zone 20.0
+# Placement blockage at each notch's mouth, the notch's spine-side east
+# corner: extent west and east of the corner, and depth into the spine
+set notch_mouth {6.0 6.0 6.0}
 
 # Pins
 # The edges' pins use the layers that the tiles leave free next to them:
@@ -39,7 +42,12 @@ set edge_ver_layers {M3 M5 M7}
 set west_ports {s_axis_*}
 set east_ports {m_axis_*}
 set tap_ports {tck tms tdi trst_n tdo}
-set fabric_ports {m_axi_* core_clk core_rst_n fabric_clk fabric_rst_n}
+set north_clock_ports {core_clk core_rst_n fabric_clk fabric_rst_n}
+# The AXI4 master's pins stand over the channel east of the centre, next to
+# the R FIFO. Over the centre channel, the 128 read data bits ran along the
+# spine's north edge past the notch and pins of tile 2, and global routing
+# overflowed there (run R024).
+set axi_ports {m_axi_*}
 set scan_ports {scan_en test_mode scan_in* scan_out*}
 
 # Power grid
@@ -75,6 +83,10 @@ set m9_strap_pitch 6.0
 set rail_stack_period 3
 set rail_stack_period_far 1
 set rail_stack_far 30.0
+# A stack's cut arrays are at most this many cuts wide. Its pads on M3 and
+# M5 run across their tracks, and at the M7 strap's full width each took
+# ten to fourteen of them.
+set rail_stack_columns 4
 # Sheet resistance of each layer (ohm a square) and resistance of each cut
 # (ohm) for the flow's IR estimate, which the kit's technology file leaves
 # out. They are the values that the sign-off's IR step prints in its run.
