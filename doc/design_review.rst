@@ -160,8 +160,11 @@ folder under ``tests/cases`` or the layout run that covers it.
      - medium
      - The rails' via stacks to the M7 straps are thinned to one in three;
        the overflow fell from 359 to 69 edges, none short of tracks. The
-       stacks that the IR drop then needed brought it to 286 (R019)
-     - Open: runs R014, R018, R019; ``signoff/pending``
+       stacks that the IR drop then needed brought it to 286 (R019). The
+       AXI4 master's pins then moved from the centre channel to the one
+       east of it, since the 128 read data bits ran past tile 2's notch
+       and pins, and the stacks narrowed to four cuts: 23 edges (R024)
+     - Open: runs R014, R018, R019, R024, R025; ``signoff/pending``
    * - R3-4
      - The flow had no ECO stage for the last fixes on the routed database
      - medium

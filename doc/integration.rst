@@ -82,8 +82,8 @@ y = 80 um + ``S`` (|NORTH_Y|), and the south row at y = 0. All coordinates
 on this page are in the block's own frame, with the die's lower left corner
 at (0, 0).
 
-The pins are placed by edge. On the north edge they lie in the two
-channels between tiles 0, 1 and 2.
+The pins are placed by edge. On the north edge they lie in the three
+channels between the north tiles.
 
 .. list-table::
    :header-rows: 1
@@ -105,10 +105,14 @@ channels between tiles 0, 1 and 2.
      - Channel between tiles 0 and 1, x = ``W`` to ``P`` (|TAP_X|)
      - M3, M5, M7
    * - North
-     - ``m_axi_*``, ``core_clk``, ``core_rst_n``, ``fabric_clk``,
-       ``fabric_rst_n``
+     - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
      - Channel between tiles 1 and 2, x = ``P + W`` to ``2P``
-       (|FABRIC_X|)
+       (|CLOCK_X|)
+     - M3, M5, M7
+   * - North
+     - ``m_axi_*``
+     - Channel between tiles 2 and 3, x = ``2P + W`` to ``3P``
+       (|AXI_X|)
      - M3, M5, M7
    * - South
      - ``scan_en``, ``test_mode``, ``scan_in[*]``, ``scan_out[*]``
@@ -198,8 +202,10 @@ is built from these layers, from the bumps down.
      - Straps over the SRAMs, across their M4 supply stripes
      - ``sram_m5_strap``
    * - M1, M2
-     - Rails in the spine and the notches
-     - ``rail_width``
+     - Rails in the spine and the notches, joined to the M7 straps by via
+       stacks four cuts wide at one crossing in three, and at more of them
+       at the rails' ends and beyond the outermost bump columns
+     - ``rail_width``, ``rail_stack_columns``, ``rail_stack_period``
 
 SRAMs are spread along the spine so that no pair of bump columns (one VDD
 and one VSS, 80 um) feeds more than two of them.
@@ -625,7 +631,8 @@ The block has these other limits:
 .. |NORTH_Y| replace:: 194.75 um
 .. |SPINE_Y| replace:: 80 to 194.75 um
 .. |TAP_X| replace:: 66.96 to 75.168 um
-.. |FABRIC_X| replace:: 142.128 to 150.336 um
+.. |CLOCK_X| replace:: 142.128 to 150.336 um
+.. |AXI_X| replace:: 217.296 to 225.504 um
 .. |BUMP_COLUMNS| replace:: 7
 .. |BUMP_ROWS| replace:: 7
 .. |BUMPS| replace:: 49, 28 VDD and 21 VSS
