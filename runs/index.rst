@@ -250,3 +250,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - n/a
      - n/a
      - n/a
+   * - R024
+     - 68bf5e7, 13f49a1
+     - top, ten trials against the overflow, judged at global routing
+     - trial 8 chosen: route, ECO and finish stages of the flow
+     - +108.3 (flow, SS)
+     - 0
+     - +5.0 (flow, FF)
+     - 286 before, 23 after, 0 over the tracks
+     - n/a
+     - 292.464 x 274.75 um
