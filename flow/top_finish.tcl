@@ -5,6 +5,15 @@ source flow/top_notch.tcl
 
 set block [ord::get_db_block]
 
+# Take out the notch mouths' blockages
+# They keep the placer's and the repair's cells out of the mouths, and are
+# done with once the top is routed. Left in, they would keep fill out of
+# the mouths, and the placement check would find the end taps of the
+# notches' rows, which stand in them, outside the rows.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Fill every free site, the notches too
 # The filler reads each tile as its whole box, so the tiles stand aside
 # while it works, as in placement. Decap cells are left out, because they
