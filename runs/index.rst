@@ -260,3 +260,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - 286 before, 23 after, 0 over the tracks
      - n/a
      - 292.464 x 274.75 um
+   * - R025
+     - e5f0a14
+     - both, make signoff from a fresh clone, stopped in the top's DRC
+     - tile SIGNOFF PASS; top: every finished check passes but placement, which found 16 end taps in the notch mouth blockages beside its 'tool:' findings
+     - +108.3 (flow)
+     - 0
+     - +5.0 (flow)
+     - 23 over the reserve, 0 over the tracks
+     - not run
+     - 292.464 x 274.75 um
