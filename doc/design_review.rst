@@ -164,7 +164,7 @@ folder under ``tests/cases`` or the layout run that covers it.
        AXI4 master's pins then moved from the centre channel to the one
        east of it, since the 128 read data bits ran past tile 2's notch
        and pins, and the stacks narrowed to four cuts: 23 edges (R024)
-     - Open: runs R014, R018, R019, R024, R025; ``signoff/pending``
+     - Open: runs R014, R018, R019, R024, R026; ``signoff/pending``
    * - R3-4
      - The flow had no ECO stage for the last fixes on the routed database
      - medium

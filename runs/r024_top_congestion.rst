@@ -91,5 +91,5 @@ edges are singles around the die's centre column, where the reference
 SRAM's pins, the candidate table and two M7 straps meet. Not tried: a
 wider spine or die, which the die area goal of 80,500 um2 does not leave
 room for, and moving the reference SRAMs off the centre, which the plan's
-data-flow order puts there. Run R025 signs off this layout from a clean
-checkout.
+data-flow order puts there. Runs R025 and R026 sign off this layout from
+a clean checkout, R026 with the mouths' blockages taken out before fill.
