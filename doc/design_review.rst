@@ -153,7 +153,8 @@ folder under ``tests/cases`` or the layout run that covers it.
        one end only (run R018). Every rail piece now keeps its end stacks,
        the die's ends keep every stack, and the bump columns stand 5.5 um
        east of the centre: VDD 1.32%, VSS 1.73% (runs R018, R019), and
-       at most 1.56% at any tile placement at 1.25 times peak power
+       at most 1.56% at any tile placement at 1.25 times peak power. With
+       the four-cut stacks of R024, VDD 1.27% and VSS 1.89% (run R026)
    * - R3-3
      - Global routing left gcell edges over the derated capacity, in
        columns under the M7 straps where the candidate table is densest
@@ -176,8 +177,8 @@ folder under ``tests/cases`` or the layout run that covers it.
      - medium
      - The ECO aims hold 5 ps past 0, and puts a buffer before each scan
        input that repair leaves under the margin
-     - Runs R017 and R019: the sign-off reads +1.8 and +1.5 ps at FF
-       (flow +5.0 ps); met, and still the thinnest figure
+     - Runs R017, R019 and R026: the sign-off reads +1.8, +1.5 and
+       +2.5 ps at FF (flow +5.0 ps); met, and still the thinnest figure
    * - R3-6
      - The input port's PEEK-decode mutant was argued, not shown, to be
        unobservable at the ports
@@ -191,5 +192,6 @@ folder under ``tests/cases`` or the layout run that covers it.
      - low
      - The drc check is run again on the final layout with other seeds
      - Open: seeds 2, 3 and 4 beside R019's draw, 0 judged markers in
-       each; 336 of 840 windows drawn (40.0%, run R021), so most of the
-       die is still undrawn
+       each; 336 of 840 windows drawn (40.0%, run R021). On the release
+       1.1 layout, seeds 2 and 3 beside R026's draw: 315 of 840 (37.5%,
+       run R028), 0 judged markers, so most of the die is still undrawn

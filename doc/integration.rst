@@ -575,9 +575,12 @@ Known limits
 ------------
 
 The sign-off of run |RUN| ends SIGNOFF OPEN. Every check passes except
-four that fail only on rows of ``signoff/pending``, so the block is not
-signed off. Two of those rows start with 'tool:' because the sign-off's
-checks judge each tile by its bounding box, not by its L outline.
+two, which fail only on rows of ``signoff/pending``, so the block is not
+signed off. Both rows start with 'tool:' because the sign-off's checks
+judge each tile by its bounding box, not by its L outline. The pending
+list also holds the top's global routing overflow (23 gcell edges over the
+router's reserve, none over the free tracks), which no sign-off check
+judges.
 
 .. list-table::
    :header-rows: 1
@@ -612,14 +615,17 @@ The block has these other limits:
   die.
 - The hold margin is thin, |HOLD_WNS| at FF in the sign-off and in the
   flat timing. Worst setup is |SETUP_WNS|.
+- The top's VSS drop, |IR_TOP_VSS|, leaves less than 0.1 mV of its 1.9%
+  share, at the spine's west end. Keep the grid and the bump pattern as
+  they are, and judge any change with the sign-off's IR check.
 - No mode has ``test_mode`` at 1 with ``scan_en`` at 0, so scan capture
   with the reset synchronizers bypassed is not timed.
 - The interface leaves the IDCODE's manufacturer field to you, but the
   hardened netlist fixes the whole IDCODE at 0x15CE0001, with the field
   [11:1] at 0.
 
-.. |RUN| replace:: R019
-.. |TILE_RUN| replace:: R019
+.. |RUN| replace:: R026
+.. |TILE_RUN| replace:: R026
 .. |TILE_W| replace:: 66.96 um
 .. |NOTCH_W| replace:: 16.74 um
 .. |TILE_PITCH| replace:: 75.168 um
@@ -641,19 +647,19 @@ The block has these other limits:
 .. |SOURCE_POINTS| replace:: 735
 .. |IR_TILE_VDD| replace:: 0.161%
 .. |IR_TILE_VSS| replace:: 0.169%
-.. |IR_TOP_VDD| replace:: 1.32%
-.. |IR_TOP_VSS| replace:: 1.73%
-.. |IR_PLACEMENT| replace:: 1.56% (u_tile0 and the mirrored u_tile4, VSS)
-.. |IR_BOUND| replace:: 1.87% on VDD and 2.37% on VSS
-.. |POWER_TOP| replace:: 164.37 mW
+.. |IR_TOP_VDD| replace:: 1.27%
+.. |IR_TOP_VSS| replace:: 1.89%
+.. |IR_PLACEMENT| replace:: 1.56% (the mirrored u_tile4, VSS; u_tile0 1.55%)
+.. |IR_BOUND| replace:: 1.79% on VDD and 2.57% on VSS
+.. |POWER_TOP| replace:: 164.07 mW
 .. |POWER_TILE| replace:: 9.459 mW
-.. |CORE_CLOCK| replace:: 355.8 ps, 37.8 ps
-.. |FABRIC_CLOCK| replace:: 256.1 ps, 28.4 ps
-.. |TCK_CLOCK| replace:: 203.7 ps, 17.7 ps
+.. |CORE_CLOCK| replace:: 328.8 ps, 28.6 ps
+.. |FABRIC_CLOCK| replace:: 259.1 ps, 17.9 ps
+.. |TCK_CLOCK| replace:: 156.0 ps, 9.2 ps
 .. |TILE_CHAIN| replace:: 299 flops
 .. |TOP_CHAIN| replace:: 364 flops
 .. |PLACEMENT_FLAGS| replace:: 8 and 8
-.. |MACRO_OVERLAPS| replace:: 78,270
+.. |MACRO_OVERLAPS| replace:: 78,271
 .. |DRC_WINDOWS| replace:: 168 of the 840
-.. |HOLD_WNS| replace:: +1.5 ps
-.. |SETUP_WNS| replace:: +97.8 ps
+.. |HOLD_WNS| replace:: +2.5 ps
+.. |SETUP_WNS| replace:: +110.5 ps

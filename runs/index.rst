@@ -270,3 +270,33 @@ the sign-off deck's markers in rules that stock blocks keep.
      - 23 over the reserve, 0 over the tracks
      - not run
      - 292.464 x 274.75 um
+   * - R026
+     - f33d334
+     - both, make signoff from a fresh clone (release 1.1)
+     - tile SIGNOFF PASS; top SIGNOFF OPEN on the two 'tool:' rows; every project check passes
+     - tile +186.7, top +110.5
+     - 0
+     - tile +9.9, top +2.5
+     - top 23 over the reserve, 0 over the tracks
+     - 0 (168 of 840 windows)
+     - 292.464 x 274.75 um, 19,750 um2 of top cells
+   * - R027
+     - f33d334
+     - both, make handoff on the R026 layouts
+     - 35 views, SDCs read back within 0.042 ps of the sign-off
+     - as R026
+     - 0
+     - as R026
+     - as R026
+     - as R026
+     - as R026
+   * - R028
+     - f33d334
+     - top, DRC at seeds 2 and 3
+     - 0 judged markers; 315 of 840 windows drawn over three draws (37.5%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
