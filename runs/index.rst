@@ -300,3 +300,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - n/a
      - 0
      - n/a
+   * - R029
+     - f33d334 with each trial's change
+     - top, nine trials and router probes against the overflow, judged at global routing
+     - none adopted; release 1.1 layout stands
+     - n/a
+     - n/a
+     - n/a
+     - 2 to 40 over the trials, 23 for release 1.1
+     - n/a
+     - 292.464 x 274.75 um
