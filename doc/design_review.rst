@@ -164,8 +164,12 @@ folder under ``tests/cases`` or the layout run that covers it.
        stacks that the IR drop then needed brought it to 286 (R019). The
        AXI4 master's pins then moved from the centre channel to the one
        east of it, since the 128 read data bits ran past tile 2's notch
-       and pins, and the stacks narrowed to four cuts: 23 edges (R024)
-     - Open: runs R014, R018, R019, R024, R026; ``signoff/pending``
+       and pins, and the stacks narrowed to four cuts: 23 edges (R024).
+       Nine more trials (placement aimed at 0.9 of route capacity,
+       straps on the router's gcells, thinner SRAM straps, a second
+       seed) gave 2 to 40 edges, none zero (R029)
+     - Open: runs R014, R018, R019, R024, R026, R029;
+       ``signoff/pending``
    * - R3-4
      - The flow had no ECO stage for the last fixes on the routed database
      - medium
@@ -193,5 +197,6 @@ folder under ``tests/cases`` or the layout run that covers it.
      - The drc check is run again on the final layout with other seeds
      - Open: seeds 2, 3 and 4 beside R019's draw, 0 judged markers in
        each; 336 of 840 windows drawn (40.0%, run R021). On the release
-       1.1 layout, seeds 2 and 3 beside R026's draw: 315 of 840 (37.5%,
-       run R028), 0 judged markers, so most of the die is still undrawn
+       1.1 layout, seeds 2 to 11 beside R026's draw: 411 of 840 (48.9%,
+       runs R028 and R030), 0 judged markers; the undrawn half lies
+       nearly all over the tiles

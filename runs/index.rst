@@ -310,3 +310,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - 2 to 40 over the trials, 23 for release 1.1
      - n/a
      - 292.464 x 274.75 um
+   * - R030
+     - f33d334
+     - top, DRC at seeds 4 to 11; placement and macros checks again
+     - 0 judged markers; 411 of 840 windows drawn over eleven draws (48.9%); the 'tool:' rows' findings unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a

@@ -66,7 +66,7 @@ R019, which R026 measured again with the same figures.
 | Die | goal 80,500 um2 | 292.464 x 274.75 um (80,354 um2), spine 114.75 um | R026 |
 | Channels between tiles | at most 10 um | 8.208 um | R019 |
 | Routing | no overflow, no DRC | tile: 0 overflow, 0 markers; top: 0 router markers, 23 gcell edges over the 25% reserve, none over the free tracks (open) | tile R019, top R026 |
-| DRC | no error beyond a stock block's | 0 at both levels; the top's draws at three seeds cover 315 of its 840 windows (37.5%) | R026, R028 |
+| DRC | no error beyond a stock block's | 0 at both levels; the top's draws at eleven seeds cover 411 of its 840 windows (48.9%), nearly all of the spine's (open) | R026, R028, R030 |
 | SLVT share | at most 25% of cells | tile 0.10%, top 2.15%, overall 0.97% | R026, `make ci-slvt` |
 | Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 364; all shift (own simulation) | R026 |
 | Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.459 mW (its own bench); top 164.07 mW with the tiles (estimate: SRAM power assumed) | tile R019, top R026 |
@@ -125,7 +125,10 @@ Open items and known weaknesses:
   two M7 straps meet; detailed routing is clean. Run R024 traced the 286
   edges of release 1.0 to the AXI4 read data that ran past tile 2's notch
   and to the width of the rails' via stacks; the figure moves by some tens
-  of edges from one placement draw to the next.
+  of edges from one placement draw to the next. Nine more trials (run
+  R029) gave 2 to 40 edges and none zero; most edges lie in the gcell
+  columns under the M7 straps, which the rail stacks leave 7 to 8
+  vertical tracks of about 27.
 - The top's VSS drop is 13.22 mV against the 13.3 mV share (R026), from
   12.1 mV in release 1.0: the four-cut rail stacks and the new placement
   took most of the margin. The flow's own estimate had put the stacks'
@@ -144,9 +147,14 @@ Open items and known weaknesses:
   is the specification's estimate, counted on top of their Liberty power,
   so the top's power and drops are high estimates.
 - The sign-off's DRC samples 168 of the top's 840 windows a run. On the
-  release layout, three draws covered 315 windows (37.5%), with 0 markers
-  in judged rules (runs R026 and R028). The rest of the die has not been
-  drawn.
+  release layout, eleven draws covered 411 windows (48.9%), with 0
+  markers in judged rules (runs R026, R028 and R030). The draws favour
+  the spine, whose windows are nearly all drawn; the rest, nearly all
+  over the tiles, has not been drawn at the top (the tile's own sign-off
+  drew 36 of its 56 windows).
+- The placement and macros checks were run again at version 1.6d of the
+  sign-off command on the release layout (run R030): the same findings,
+  so both 'tool:' rows stay.
 - Reads with no place in the reference, all sent through traceback, keep
   the lanes busy in only 78% of the cycles, because the traceback walk
   waits for the encoder (run R011).
