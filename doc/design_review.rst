@@ -167,8 +167,10 @@ folder under ``tests/cases`` or the layout run that covers it.
        and pins, and the stacks narrowed to four cuts: 23 edges (R024).
        Nine more trials (placement aimed at 0.9 of route capacity,
        straps on the router's gcells, thinner SRAM straps, a second
-       seed) gave 2 to 40 edges, none zero (R029)
-     - Open: runs R014, R018, R019, R024, R026, R029;
+       seed) gave 2 to 40 edges, none zero (R029). Narrower M7 straps
+       and hold repair with the kit's delay cells, alone and with that
+       placement aim, gave 15 to 38 (R031)
+     - Open: runs R014, R018, R019, R024, R026, R029, R031;
        ``signoff/pending``
    * - R3-4
      - The flow had no ECO stage for the last fixes on the routed database
@@ -198,5 +200,7 @@ folder under ``tests/cases`` or the layout run that covers it.
      - Open: seeds 2, 3 and 4 beside R019's draw, 0 judged markers in
        each; 336 of 840 windows drawn (40.0%, run R021). On the release
        1.1 layout, seeds 2 to 11 beside R026's draw: 411 of 840 (48.9%,
-       runs R028 and R030), 0 judged markers; the undrawn half lies
-       nearly all over the tiles
+       runs R028 and R030), 0 judged markers; seeds 12 to 24: 476 of
+       840 (56.7%, run R031), 91% of the spine's rows and 31% of the
+       tiles' rows; the tile's own draws at seeds 2 to 9 cover every
+       window that holds its layout (54 of 56), 0 judged markers

@@ -320,3 +320,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - n/a
      - 0
      - n/a
+   * - R031
+     - f33d334 (DRC); 9fe7cd0 with each trial's change (trials)
+     - top, four overflow trials judged at global routing; DRC at seeds 12 to 24; tile DRC at seeds 2 to 9
+     - no trial adopted; 0 judged markers; top 476 of 840 windows drawn over 24 draws (56.7%); tile 54 of 56 (the other two in the notch)
+     - n/a
+     - n/a
+     - n/a
+     - 15 to 38 over the trials, 23 for release 1.1
+     - 0
+     - 292.464 x 274.75 um

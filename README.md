@@ -66,7 +66,7 @@ R019, which R026 measured again with the same figures.
 | Die | goal 80,500 um2 | 292.464 x 274.75 um (80,354 um2), spine 114.75 um | R026 |
 | Channels between tiles | at most 10 um | 8.208 um | R019 |
 | Routing | no overflow, no DRC | tile: 0 overflow, 0 markers; top: 0 router markers, 23 gcell edges over the 25% reserve, none over the free tracks (open) | tile R019, top R026 |
-| DRC | no error beyond a stock block's | 0 at both levels; the top's draws at eleven seeds cover 411 of its 840 windows (48.9%), nearly all of the spine's (open) | R026, R028, R030 |
+| DRC | no error beyond a stock block's | 0 at both levels; the top's draws at 24 seeds cover 476 of its 840 windows (56.7%): 91% of the spine's rows, 31% of the tiles' rows (open); the tile's draws at nine seeds cover all 54 of its windows that hold its layout | R026, R028, R030, R031 |
 | SLVT share | at most 25% of cells | tile 0.10%, top 2.15%, overall 0.97% | R026, `make ci-slvt` |
 | Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 364; all shift (own simulation) | R026 |
 | Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.459 mW (its own bench); top 164.07 mW with the tiles (estimate: SRAM power assumed) | tile R019, top R026 |
@@ -128,7 +128,13 @@ Open items and known weaknesses:
   of edges from one placement draw to the next. Nine more trials (run
   R029) gave 2 to 40 edges and none zero; most edges lie in the gcell
   columns under the M7 straps, which the rail stacks leave 7 to 8
-  vertical tracks of about 27.
+  vertical tracks of about 27. Four more (run R031: M7 straps half as
+  wide, hold repair with the kit's delay cells, each alone and with
+  placement aimed at 0.9 of route capacity) gave 15 to 38. The delay
+  cells cut the hold buffers after the tree from 11,207 to 7,001 (3,047
+  with the placement aim), most of them the shift paths' hold repair
+  between neighbouring scan flops; that is for the next change of the
+  top's layout.
 - The top's VSS drop is 13.22 mV against the 13.3 mV share (R026), from
   12.1 mV in release 1.0: the four-cut rail stacks and the new placement
   took most of the margin. The flow's own estimate had put the stacks'
@@ -147,11 +153,13 @@ Open items and known weaknesses:
   is the specification's estimate, counted on top of their Liberty power,
   so the top's power and drops are high estimates.
 - The sign-off's DRC samples 168 of the top's 840 windows a run. On the
-  release layout, eleven draws covered 411 windows (48.9%), with 0
-  markers in judged rules (runs R026, R028 and R030). The draws favour
-  the spine, whose windows are nearly all drawn; the rest, nearly all
-  over the tiles, has not been drawn at the top (the tile's own sign-off
-  drew 36 of its 56 windows).
+  release layout, 24 draws covered 476 windows (56.7%), with 0 markers
+  in judged rules (runs R026, R028, R030 and R031). The draws favour the
+  spine (328 of its rows' 360 windows drawn); over the tiles' rows 148 of
+  480 are drawn, so the top's straps and wires over the tiles are
+  checked in under a third of them. The tile's own layout was drawn at
+  its level at nine seeds: all 54 of its 56 windows that hold it (the
+  other two lie wholly in the notch), 0 judged markers (run R031).
 - The placement and macros checks were run again at version 1.6d of the
   sign-off command on the release layout (run R030): the same findings,
   so both 'tool:' rows stay.
