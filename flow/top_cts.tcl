@@ -152,6 +152,24 @@ foreach {iterm root} $srams {
     [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
 
+# Keep the non-default rule to the trees from the clock ports
+# The tree builder gives the upper half of every tree's levels double
+# spacing, the small trees behind the clock gates too. Those are a few
+# microns long, and most of them stand among the candidate table of the
+# fetch unit east of the reference SRAMs, where the spine is fullest. On
+# release 1.1's tree their 415 nets took 6.5% of the global router's demand,
+# and without the rule the gcell edges over capacity fell from 23 to 7 (run
+# R032). A net whose driver chain reaches a clock gate before a port loses
+# the rule.
+set gated_rules 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [clock_root $net] eq ""} {
+    $net setNonDefaultRule NULL
+    incr gated_rules
+  }
+}
+puts "non-default rule taken off $gated_rules nets behind clock gates"
+
 # Read the constraints again behind the tree
 # With ::clock_tree_built set, the SDC counts the port delays from the
 # registers' mean clock arrival.

@@ -5,11 +5,13 @@ source flow/top_notch.tcl
 
 set block [ord::get_db_block]
 
-# Take out the notch mouths' blockages
-# They keep the placer's and the repair's cells out of the mouths, and are
-# done with once the top is routed. Left in, they would keep fill out of
-# the mouths, and the placement check would find the end taps of the
-# notches' rows, which stand in them, outside the rows.
+# Take out the placement blockages
+# The notch mouths' blockages keep the placer's and the repair's cells out
+# of the mouths, and the bands along the tiles' pin edges and the reference
+# SRAMs hold the placer to a lower density; all are done with once the top
+# is routed. Left in, the mouths' blockages would keep fill out of the
+# mouths, and the placement check would find the end taps of the notches'
+# rows, which stand in them, outside the rows.
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }

@@ -372,6 +372,50 @@ dict for {index fence} $fences {
 }
 puts "Notch mouths: [dict size $fences] blockages of $mouth_west + $mouth_east by $mouth_depth um"
 
+# Thin the cells along the tiles' pin edges
+# Each tile's pins stand along its spine-side edge east of its notch, and
+# the wires to them turn along the spine's outer rows, with those of the
+# notch stage. In runs R031 and R032 most of the gcell edges over capacity
+# that remained lay in those rows, east of the notches' mouths. The cells in
+# a band along each pin edge are held to a lower density; the clock tree's,
+# repair's and hold cells may still stand there.
+lassign $pin_band pin_band_depth pin_band_density
+dict for {index fence} $fences {
+  lassign $fence x0 y0 x1 y1
+  set tile_box [[$block findInst u_tile$index] getBBox]
+  set from [to_um [expr {$x1 + $margin + [to_dbu $mouth_east]}]]
+  set to [to_um [$tile_box xMax]]
+  if {$y0 == $spine_top} {
+    set band [list $from [to_um [expr {$spine_top - [to_dbu $pin_band_depth]}]] $to [to_um $spine_top]]
+  } else {
+    set band [list $from [to_um $spine_bottom] $to [to_um [expr {$spine_bottom + [to_dbu $pin_band_depth]}]]]
+  }
+  create_blockage -region $band -max_density $pin_band_density
+}
+puts "Tiles' pin edges: cells held to $pin_band_density% in bands $pin_band_depth um deep"
+
+# Thin the cells along the reference SRAMs
+# The two reference SRAMs stand back to back in the middle of the spine, and
+# only M6 crosses them. Routes between the spine's west and east halves pass
+# the pair above and below it, beside the cells that work on its data, and in
+# every draw of runs R031 and R032 global routing's tightest area lay just
+# above the pair's north-east corner. The cells in a band along the pair's
+# north and south edges are held to a lower density, so that those routes
+# keep their tracks.
+lassign $reference_band band_out band_height band_density
+set pair_x0 [tcl::mathfunc::min {*}[lmap inst $references {[$inst getBBox] xMin}]]
+set pair_x1 [tcl::mathfunc::max {*}[lmap inst $references {[$inst getBBox] xMax}]]
+set pair_y0 [tcl::mathfunc::min {*}[lmap inst $references {[$inst getBBox] yMin}]]
+set pair_y1 [tcl::mathfunc::max {*}[lmap inst $references {[$inst getBBox] yMax}]]
+set band_x0 [to_um [expr {$pair_x0 - [to_dbu $band_out]}]]
+set band_x1 [to_um [expr {$pair_x1 + [to_dbu $band_out]}]]
+foreach {y0 y1} [list [expr {$pair_y1 + $halo}] [expr {$pair_y1 + $halo + [to_dbu $band_height]}] \
+    [expr {$pair_y0 - $halo - [to_dbu $band_height]}] [expr {$pair_y0 - $halo}]] {
+  create_blockage -region [list $band_x0 [to_um $y0] $band_x1 [to_um $y1]] -max_density $band_density
+}
+puts [format "Reference SRAMs: cells held to %d%% in bands of %.1f um along their north and south edges, x = %.1f to %.1f um" \
+  $band_density $band_height $band_x0 $band_x1]
+
 # Routing tracks
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $routing_layers
@@ -397,7 +441,78 @@ set_io_pin_constraint -pin_names [port_names $north_clock_ports] \
 set north_channel_23 [list [expr {2 * $pitch + $tile_width}] [expr {3 * $pitch}]]
 set_io_pin_constraint -pin_names [port_names $axi_ports] \
   -region top:[to_um [lindex $north_channel_23 0]]-[to_um [lindex $north_channel_23 1]]
-set_io_pin_constraint -pin_names [port_names $scan_ports] -region bottom:*
+
+# Scan pins by channel
+# The scan pins stand on the south edge, in the three channels between the
+# south row's tiles. A tile chain's pins go to the channel nearest the tile
+# pin that they reach. The top's own chains are stitched after placement in
+# columns from west to east (flow/top_scan_stitch.tcl), each column to the
+# westmost pins left, so their pins are shared out in index order: the core
+# chains in thirds over the channels from west to east, and the fabric
+# chains to the east channel, since the fabric clock's registers are the
+# AXI4 bridge's by the east channel's pins. With every own chain's pins in
+# the centre channel, 184 wires ran up to 140 um along the spine's south edge
+# to their columns, and global routing overflowed at that channel's mouth
+# (run R031).
+set south_channels [list [list $tile_width $pitch] \
+  [list [expr {$pitch + $tile_width}] [expr {2 * $pitch}]] \
+  [list [expr {2 * $pitch + $tile_width}] [expr {3 * $pitch}]]]
+proc nearest_channel {x channels} {
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach channel $channels {
+    set distance [expr {abs(([lindex $channel 0] + [lindex $channel 1]) / 2 - $x)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+proc tile_pin_x {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      return [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  return ""
+}
+set scan_by_channel [dict create 0 {} 1 {} 2 {}]
+set own {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction index]} {
+    continue
+  }
+  set x [tile_pin_x [$bterm getNet]]
+  if {$x ne ""} {
+    dict lappend scan_by_channel [nearest_channel $x $south_channels] [$bterm getName]
+  } elseif {$direction eq "in"} {
+    lappend own $index
+  }
+}
+set own [lsort -integer $own]
+if {[llength $own] != $core_chains + $fabric_chains} {
+  error "found [llength $own] scan chains of the top's own, expected [expr {$core_chains + $fabric_chains}]"
+}
+set position 0
+foreach index $own {
+  if {$position < $core_chains} {
+    set channel [expr {$position * 3 / $core_chains}]
+  } else {
+    set channel 2
+  }
+  dict lappend scan_by_channel $channel "scan_in\[$index\]" "scan_out\[$index\]"
+  incr position
+}
+dict lappend scan_by_channel 1 {*}[port_names {scan_en test_mode}]
+dict for {channel names} $scan_by_channel {
+  lassign [lindex $south_channels $channel] x0 x1
+  set_io_pin_constraint -pin_names $names -region bottom:[to_um $x0]-[to_um $x1]
+  puts "Scan pins in south channel $channel: [llength $names]"
+}
 place_pins -hor_layers $edge_hor_layers -ver_layers $edge_ver_layers
 
 write_db $build/2_floorplan.odb

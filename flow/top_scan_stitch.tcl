@@ -33,7 +33,18 @@ set own [lsort -integer $own]
 if {[llength $own] != $core_chains + $fabric_chains} {
   error "found [llength $own] scan ports of the top's own, expected [expr {$core_chains + $fabric_chains}]"
 }
-set domains [list core_clk [lrange $own 0 [expr {$core_chains - 1}]] fabric_clk [lrange $own $core_chains end]]
+# Within a clock, the chains take their pins from west to east, so that
+# each column of flops is stitched to the pins nearest it.
+proc by_pin_x {indices} {
+  set pairs {}
+  foreach index $indices {
+    set box [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getBBox]
+    lappend pairs [list $index [$box xCenter]]
+  }
+  return [lmap pair [lsort -integer -index 1 $pairs] {lindex $pair 0}]
+}
+set domains [list core_clk [by_pin_x [lrange $own 0 [expr {$core_chains - 1}]]] \
+  fabric_clk [by_pin_x [lrange $own $core_chains end]]]
 
 # Return the net on an instance pin, made if the pin has none
 proc pin_net {inst pin} {

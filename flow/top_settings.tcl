@@ -33,6 +33,14 @@ set end_zone 20.0
 # Placement blockage at each notch's mouth, the notch's spine-side east
 # corner: extent west and east of the corner, and depth into the spine
 set notch_mouth {6.0 6.0 6.0}
+# Band along each tile's pin edge, east of its notch's mouth, where the cells
+# are held to a lower density: its depth into the spine, and the density in
+# percent
+set pin_band {3.0 45}
+# Band along the reference SRAMs' north and south edges where the cells are
+# held to a lower density: its extent beyond the pair's west and east ends,
+# its height, and the density in percent
+set reference_band {8.0 8.0 40}
 
 # Pins
 # The edges' pins use the layers that the tiles leave free next to them:
@@ -48,7 +56,6 @@ set north_clock_ports {core_clk core_rst_n fabric_clk fabric_rst_n}
 # spine's north edge past the notch and pins of tile 2, and global routing
 # overflowed there (run R024).
 set axi_ports {m_axi_*}
-set scan_ports {scan_en test_mode scan_in* scan_out*}
 
 # Power grid
 # Bumps are M9 pads on a 40 um grid, in columns of one net each. The budget
