@@ -169,9 +169,17 @@ folder under ``tests/cases`` or the layout run that covers it.
        straps on the router's gcells, thinner SRAM straps, a second
        seed) gave 2 to 40 edges, none zero (R029). Narrower M7 straps
        and hold repair with the kit's delay cells, alone and with that
-       placement aim, gave 15 to 38 (R031)
-     - Open: runs R014, R018, R019, R024, R026, R029, R031;
-       ``signoff/pending``
+       placement aim, gave 15 to 38 (R031). Traced with the router on
+       release 1.1's tree (R032): the small clock trees behind the clock
+       gates took double spacing among the candidate table (23 to 10
+       without it on the same placement), all of the top's own scan pins
+       stood in the centre channel with wires along the spine's south edge
+       to every column (to 5), and the rows along the tiles' pin edges and
+       the corner of the reference SRAMs were the places left. With bands
+       of lower cell density there: 2 edges, each by one track, none short
+       of free tracks (R033)
+     - Open, 2 edges: runs R014, R018, R019, R024, R026, R029, R031,
+       R032, R033; ``signoff/pending``
    * - R3-4
      - The flow had no ECO stage for the last fixes on the routed database
      - medium
@@ -183,8 +191,9 @@ folder under ``tests/cases`` or the layout run that covers it.
      - medium
      - The ECO aims hold 5 ps past 0, and puts a buffer before each scan
        input that repair leaves under the margin
-     - Runs R017, R019 and R026: the sign-off reads +1.8, +1.5 and
-       +2.5 ps at FF (flow +5.0 ps); met, and still the thinnest figure
+     - Runs R017, R019, R026 and R033: the sign-off reads +1.8, +1.5,
+       +2.5 and +2.5 ps at FF (flow +5.0 ps); met, and still the thinnest
+       figure
    * - R3-6
      - The input port's PEEK-decode mutant was argued, not shown, to be
        unobservable at the ports

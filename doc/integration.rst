@@ -82,8 +82,8 @@ y = 80 um + ``S`` (|NORTH_Y|), and the south row at y = 0. All coordinates
 on this page are in the block's own frame, with the die's lower left corner
 at (0, 0).
 
-The pins are placed by edge. On the north edge they lie in the three
-channels between the north tiles.
+The pins are placed by edge. On the north and south edges they lie in the
+three channels between the tiles.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,11 @@ channels between the north tiles.
      - M3, M5, M7
    * - South
      - ``scan_en``, ``test_mode``, ``scan_in[*]``, ``scan_out[*]``
-     - Whole edge
+     - The three channels between the south tiles: each tile chain's pins
+       in the channel nearest the tile pin that they reach, the top's core
+       chains (96 to 179) in thirds from west to east, the fabric chains
+       (180 to 187) between tiles 6 and 7, ``scan_en`` and
+       ``test_mode`` between tiles 5 and 6
      - M3, M5, M7
 
 Signals are routed on M7 and below. M8 and M9 carry only the supply, and
@@ -547,7 +551,9 @@ test enable.
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are
 stitched by location after global placement, from each flop's QN output to the
 next flop's scan input, so the order of the flops and the polarity of each
-chain are those of the final netlist.
+chain are those of the final netlist. Within each clock the top's chains
+take columns of flops from west to east, each the pins that stand furthest
+west among those left.
 
 Memory BIST
 ~~~~~~~~~~~

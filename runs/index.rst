@@ -330,3 +330,23 @@ the sign-off deck's markers in rules that stock blocks keep.
      - 15 to 38 over the trials, 23 for release 1.1
      - 0
      - 292.464 x 274.75 um
+   * - R032
+     - a4aeda1 with each trial's change; e6d5aaa takes four of them
+     - top, router probes on release 1.1's tree and 22 trials against the overflow, judged at global routing
+     - causes found: clock nets' double spacing behind the clock gates, the scan pins in one channel, the rows along the tiles' pin edges and the reference SRAMs' corner; trials 2 to 10 edges
+     - n/a
+     - n/a
+     - n/a
+     - 2 to 10 over the trials
+     - n/a
+     - 292.464 x 274.75 um
+   * - R033
+     - e6d5aaa
+     - both, ``make signoff`` (release 1.2); DRC at seeds 2 to 5 after it
+     - tile SIGNOFF PASS; top SIGNOFF OPEN on the two 'tool:' rows only; own checks pass
+     - +98.3 (top), +186.7 (tile)
+     - 0
+     - +2.5 (top, FF)
+     - 2 (top)
+     - 0
+     - 292.464 x 274.75 um

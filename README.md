@@ -11,79 +11,84 @@ It is built as eight hardened scoring tiles (`rce_tile`) and a top
 
 ![Routed top](doc/images/rce_top_routed.png)
 
-The picture shows the routed top (run R026): the eight tiles in two rows
+The picture shows the routed top (run R033): the eight tiles in two rows
 (the south row mirrored), each with the top's notch stage in its notch, the
 spine with the pending SRAM (west), the two reference SRAMs (centre) and
-the two traceback pairs (east), and the AXI4 master's wires in the channel
-between tiles 2 and 3. `doc/images/` also holds the routed tile, both
+the two traceback pairs (east), the AXI4 master's wires in the channel
+between tiles 2 and 3, and the scan pins' wires in the three channels of
+the south row. `doc/images/` also holds the routed tile, both
 levels after placement, and the IR maps of both levels; `make images`,
 `make images-final` and `make ir-maps` write them.
 
 ## Status
 
-Release 1.1 is commit `f33d334`. Its sign-off, run R026, is `make signoff
-THREADS=8 RECORD=1` from a fresh clone of that commit: both levels rebuilt
-from the sources, the sign-off command on each, and the project's own
-checks on the routed levels, which now run to the end in a fresh build.
-The table gives its figures. Release 1.0 (commit `b0a9b81`, run R022) is
-superseded: its top overflowed 286 gcell edges at global routing and its
-`make signoff` stopped before the last three checks.
+Release 1.2 is commit `e6d5aaa`. Its sign-off, run R033, is `make signoff
+THREADS=8 RECORD=1` in a fresh clone of that commit: the top rebuilt from
+its sources, the tile taken from release 1.1's build with the same
+content (its final DEF is unchanged since release 1.0), the sign-off
+command on each level, and the project's own checks on the routed levels.
+The table gives its figures. Release 1.2 changes only the top's layout
+flow, against the overflow at global routing (run R032): 2 gcell edges
+where release 1.1 (commit `f33d334`, run R026) left 23. Releases 1.1 and
+1.0 (commit `b0a9b81`, run R022) are superseded.
 
 - The scoring tile signs off: SIGNOFF PASS on its 58% outline (66.96 x 80
-  um). Its layout is the same as in release 1.0 (the same DEF).
+  um). Its layout is the same as in release 1.0 (the same DEF), and it
+  passed again in R033.
 - The top is open only on the two rows of `signoff/pending` whose reason
   starts with 'tool:' (the placement and macros checks read each tile by
   its bounding box, and so count the notch cells); SIGNOFF OPEN, not
   signed off. Every other check of the top passes, static IR drop included
-  (VDD 1.27%, VSS 1.89% of the 1.9% share).
-- Global routing of the top leaves 23 gcell edges over the router's
-  derated capacity (286 in release 1.0), none short of free tracks and
-  none over by more than one track; detailed routing is clean. This miss
-  of the project's closure goal stays in `signoff/pending` (run R024).
+  (VDD 1.35%, VSS 1.83% of the 1.9% share).
+- Global routing of the top leaves 2 gcell edges over the router's
+  derated capacity (23 in release 1.1, 286 in release 1.0), none short of
+  free tracks and each over by one track; detailed routing is clean. This
+  miss of the project's closure goal stays in `signoff/pending` (runs
+  R032, R033).
 - The RTL is frozen at commit `7608ea5`.
 
-`make handoff RUN=R026` builds the hand-off views of both levels from
-those layouts (run R027, with their checksums). The figures below come
+`make handoff RUN=R033` builds the hand-off views of both levels from
+those layouts (run R034, with their checksums). The figures below come
 from the commits and runs that `runs/index.rst` names. A row that names
 an older run was not measured again, except the tile's rows that name
-R019, which R026 measured again with the same figures.
+R019, which R026 and R033 measured again with the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (cycles per segment, 16 candidates) | (216 + B)/2 = 126 at a band width of 36 | 126 | R026, bench `+test=workload` |
+| Throughput (cycles per segment, 16 candidates) | (216 + B)/2 = 126 at a band width of 36 | 126 | R033, bench `+test=workload` |
 | Band width | 24 to 36 | 36 | R001 |
-| Clocks | core 1.1 GHz, fabric 800 MHz, TCK 25 MHz, shift 100 MHz | 0.909, 1.25, 40 and 10 ns in the SDC of each mode | R026 |
-| Setup at SS, every mode | met | tile +186.7 ps; top +110.5 ps (func, mbist), shift +4.42 ns; TNS 0 | tile R019, top R026 |
-| Hold at SS, TT and FF, every mode | met | tile +31.2, +16.6, +9.9 ps; top +9.2, +7.8, +2.5 ps; TNS 0 | tile R019, top R026 |
-| Flat timing, top with the tiles' netlists and parasitics | met | setup +106.8 ps, hold +9.5 ps (SS) and +2.5 ps (FF), every mode | R026, `make check-flat-timing` |
-| Port budgets | 480, 455 and 625 ps | as specified, from the mean clock arrival; sign-off `sdc` and `slack` pass | R026 |
-| Clock insertion and skew (own script, extracted, SS) | reported | tile core_clk 143.5 ps mean, skew 6.4 ps; top core_clk 328.8 ps, 28.6 ps; fabric_clk 259.1 ps, 17.9 ps; tck 156.0 ps, 9.2 ps | tile R019, top R026 |
+| Clocks | core 1.1 GHz, fabric 800 MHz, TCK 25 MHz, shift 100 MHz | 0.909, 1.25, 40 and 10 ns in the SDC of each mode | R033 |
+| Setup at SS, every mode | met | tile +186.7 ps; top +98.3 ps (func, mbist), shift +4.43 ns; TNS 0 | tile R019, R033; top R033 |
+| Hold at SS, TT and FF, every mode | met | tile +31.2, +16.6, +9.9 ps; top +11.7, +7.4, +2.5 ps; TNS 0 | tile R019, R033; top R033 |
+| Flat timing, top with the tiles' netlists and parasitics | met | setup +98.0 ps, hold +10.9 ps (SS) and +2.5 ps (FF), every mode | R033, `make check-flat-timing` |
+| Port budgets | 480, 455 and 625 ps | as specified, from the mean clock arrival; sign-off `sdc` and `slack` pass | R033 |
+| Clock insertion and skew (own script, extracted, SS) | reported | tile core_clk 143.5 ps mean, skew 6.4 ps; top core_clk 330.1 ps, 31.0 ps; fabric_clk 237.1 ps, 15.6 ps; tck 141.2 ps, 6.2 ps | tile R019, top R033 |
 | Tile cells (planned) | about 28,000 | 17,835 synthesized, 18,431 placed | R019 |
-| Top's own cells (planned) | about 88,000 (sign-off bar 176,000) | 87,730 synthesized, buffers and ties aside; 107,877 placed with the tree, repair and ECO buffers | R026 |
-| All cells, both levels | about 242,000 | 255,325 placed (8 tiles and the top) | R026 |
+| Top's own cells (planned) | about 88,000 (sign-off bar 176,000) | 87,730 synthesized, buffers and ties aside; 105,532 placed with the tree, repair and ECO buffers | R033 |
+| All cells, both levels | about 242,000 | 252,980 placed (8 tiles and the top) | R033 |
 | Tile utilization (over the L shape) | 58% | 58.17% routed | R019, `make ci-tile-floorplan` on the routed DEF |
 | Tile size | two bump pitches tall; goal 5,400 um2 | 66.96 x 80 um (5,356.8 um2), notch 16.74 x 20 um | R019 |
-| Die | goal 80,500 um2 | 292.464 x 274.75 um (80,354 um2), spine 114.75 um | R026 |
+| Die | goal 80,500 um2 | 292.464 x 274.75 um (80,354 um2), spine 114.75 um | R033 |
 | Channels between tiles | at most 10 um | 8.208 um | R019 |
-| Routing | no overflow, no DRC | tile: 0 overflow, 0 markers; top: 0 router markers, 23 gcell edges over the 25% reserve, none over the free tracks (open) | tile R019, top R026 |
+| Routing | no overflow, no DRC | tile: 0 overflow, 0 markers; top: 0 router markers, 2 gcell edges over the 25% reserve, none over the free tracks (open) | tile R019, top R033 |
 | DRC | no error beyond a stock block's | 0 at both levels; the top's draws at 24 seeds cover 476 of its 840 windows (56.7%): 91% of the spine's rows, 31% of the tiles' rows (open); the tile's draws at nine seeds cover all 54 of its windows that hold its layout | R026, R028, R030, R031 |
-| SLVT share | at most 25% of cells | tile 0.10%, top 2.15%, overall 0.97% | R026, `make ci-slvt` |
-| Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 364; all shift (own simulation) | R026 |
-| Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.459 mW (its own bench); top 164.07 mW with the tiles (estimate: SRAM power assumed) | tile R019, top R026 |
+| SLVT share | at most 25% of cells | tile 0.10%, top 1.17%, overall 0.55% | R033, `make ci-slvt` |
+| Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 364; all shift (own simulation) | R033 |
+| Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.459 mW (its own bench); top 164.34 mW with the tiles (estimate: SRAM power assumed) | tile R019, top R033 |
 | Static IR drop, tile | 0.5% share | VDD 0.161% (1.12 mV), VSS 0.169% (1.19 mV) | R019 |
-| Static IR drop, top | 1.9% share | VDD 1.27% (8.86 mV), VSS 1.89% (13.22 mV) (estimate, SRAM power assumed) | R026 |
-| Static IR drop, each tile placement at 1.25 x peak | 3% per rail | worst 1.56% (u_tile4 VSS, mirrored; u_tile0 VSS 1.55%); bounds from the top's worst drop anywhere 1.79% VDD, 2.57% VSS | R026, `make ci-ir-placements` |
-| Coverage | 90% lines and branches | tile 100%, 100%; top lines 99.2%, branches 97.0% | R026 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 100%, 90%; top 29 of 30, 20 of 20 (the survivor is below) | tile R019, top R026 |
-| Memory BIST on the routed netlist | passes | `mbist`, and a planted read-destructive fault in each SRAM kind with a coupling fault in `u_ref_arb1`, pass in the sign-off's `gatesim` on the final netlist | R026 |
-| Planted faults (deliberate test bugs) | caught | 3 of 3 | R026 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | tile PASS; top OPEN on the two 'tool:' rows only | R026 |
+| Static IR drop, top | 1.9% share | VDD 1.35% (9.44 mV), VSS 1.83% (12.80 mV) (estimate, SRAM power assumed) | R033 |
+| Static IR drop, each tile placement at 1.25 x peak | 3% per rail | worst 1.55% (u_tile4 VSS, mirrored; u_tile0 VSS 1.54%); bounds from the top's worst drop anywhere 1.90% VDD, 2.50% VSS | R033, `make ci-ir-placements` |
+| Coverage | 90% lines and branches | tile 100%, 100%; top lines 99.2%, branches 97.0% | R033 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 100%, 90%; top 29 of 30, 20 of 20 (the survivor is below) | tile R019, top R033 |
+| Memory BIST on the routed netlist | passes | `mbist`, and a planted read-destructive fault in each SRAM kind with a coupling fault in `u_ref_arb1`, pass in the sign-off's `gatesim` on the final netlist | R033 |
+| Planted faults (deliberate test bugs) | caught | 3 of 3 | R033 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | tile PASS; top OPEN on the two 'tool:' rows only | R033 |
 
 ![Top VSS drop](doc/images/rce_top_ir_VSS.png)
 
 The map shows the top's VSS drop at each cell pin at the peak load (run
-R026), white at none and red at the top's 1.9% share. The worst drop,
-1.89%, is ringed at the spine's west end. It is an estimate, because it
+R033), white at none and red at the top's 1.9% share. The worst drop,
+1.83%, is ringed at the spine's west end. It is an estimate, because it
 rests on the SRAMs' assumed power. `doc/ir_maps.rst` holds the maps of both
 levels and rails with their captions.
 
@@ -96,57 +101,55 @@ speed is covered by two means, and no at-speed simulation with delays is
 made:
 
 - static timing in the `mbist` mode at SS and FF with extracted
-  parasitics: setup +110.5 ps at SS, hold +2.5 ps at FF, in the sign-off
-  (run R026) and in the flat timing with the tiles' netlists;
+  parasitics: setup +98.3 ps at SS, hold +2.5 ps at FF, in the sign-off
+  (run R033) and in the flat timing with the tiles' netlists;
 - simulation of the final routed netlist without delays, in the
-  sign-off's `gatesim` (run R026): `+test=mbist` passes with all seven
+  sign-off's `gatesim` (run R033): `+test=mbist` passes with all seven
   SRAMs, and `+test=mbist_fault` detects a planted dynamic
   read-destructive fault in one SRAM of each kind (`u_pending_arb`,
   `u_ref_arb0`, `u_traceback1` SRAM 1), each from four start states.
   Since run R023 the first of those runs also plants a coupling fault in
   `u_ref_arb1` that only the run's last read sees; it passes on the final
-  netlist too (R026).
+  netlist too (R026, R033).
 
 Open items are listed in `signoff/pending`, with their figures and causes.
 Two of them are limits of the sign-off command (rows whose reason starts
 with 'tool:'): its placement and macros checks judge each tile by its
 bounding box, and so count the top's notch cells, which the L-shaped tile
-leaves room for, as overlaps (8 and 8 findings, and 78,271 overlaps, in
-R026, with the sign-off command at version 1.6d). The project's outline check (`flow/top_check_outline.py`, and
+leaves room for, as overlaps (8 and 8 findings, and 78,243 overlaps, in
+R033, with the sign-off command at version 1.6d). The project's outline check (`flow/top_check_outline.py`, and
 `checks/floorplan_targets.py --level rce_top`) stands in for them: every
 notch stage lies in its own notch and no other top cell lies inside a
 tile's L outline.
 
 Open items and known weaknesses:
 
-- Global routing of the top leaves 23 gcell edges over the router's 25%
-  reserve (R026), none short of free tracks, single edges around the die's
-  centre column, where the reference SRAM's pins, the candidate table and
-  two M7 straps meet; detailed routing is clean. Run R024 traced the 286
-  edges of release 1.0 to the AXI4 read data that ran past tile 2's notch
-  and to the width of the rails' via stacks; the figure moves by some tens
-  of edges from one placement draw to the next. Nine more trials (run
-  R029) gave 2 to 40 edges and none zero; most edges lie in the gcell
-  columns under the M7 straps, which the rail stacks leave 7 to 8
-  vertical tracks of about 27. Four more (run R031: M7 straps half as
-  wide, hold repair with the kit's delay cells, each alone and with
-  placement aimed at 0.9 of route capacity) gave 15 to 38. The delay
-  cells cut the hold buffers after the tree from 11,207 to 7,001 (3,047
-  with the placement aim), most of them the shift paths' hold repair
-  between neighbouring scan flops; that is for the next change of the
-  top's layout.
-- The top's VSS drop is 13.22 mV against the 13.3 mV share (R026), from
-  12.1 mV in release 1.0: the four-cut rail stacks and the new placement
-  took most of the margin. The flow's own estimate had put the stacks'
-  cost at 0.06 mV, so only the sign-off judges the drop.
+- Global routing of the top leaves 2 gcell edges over the router's 25%
+  reserve (R033), each by one track, none short of free tracks; detailed
+  routing is clean. One lies at the spine's south edge 6 um east of tile
+  4's notch mouth, where the VSS rails keep a stack at every strap, the
+  other under a VSS strap where the AXI4 master's wires leave their
+  channel. Release 1.1 left 23 (R026). Run R032 traced them with the
+  router: the small clock trees behind the clock gates took double
+  spacing among the candidate table, the top's own scan chains all had
+  their pins in the centre channel, and the rows along the tiles' pin
+  edges and the corner of the reference SRAMs were the places left; the
+  four fixes of release 1.2 took the figure to 2. No trial of R029, R031
+  or R032 reached zero, and the figure moves by a few edges from one
+  placement draw to the next. Hold repair with the kit's delay cells cut
+  the hold cells by a third or more in trials, but is not in use: it did
+  not lower the overflow.
+- The top's VSS drop is 12.80 mV against the 13.3 mV share (R033), 0.50
+  mV of margin (0.08 mV in release 1.1), at the spine's west end beyond
+  the last VSS bump column. Only the sign-off judges the drop.
 - One mutant of the top's draw survives: the input port's PEEK decode,
   which is proved equal at `rce_input`'s ports under the interface's input
   rules by k-induction (run R015, `tools/mutant_equiv.sh`); the
   equivalence checker could not decide it. The four control survivors of
   R019 are caught since run R023, by the case `lane_diagonals` and a
   planted coupling fault.
-- The top's hold at FF is +2.5 ps in the sign-off, with the ECO aiming
-  5 ps.
+- The top's hold at FF is +2.5 ps in the sign-off (R033, as in R026),
+  with the ECO aiming 5 ps.
 - The tile's power is that of its own bench (9.46 mW), 3.7% under a tile's
   power in the top's peak run (run R011, 9.83 mW).
 - The SRAMs are black boxes in the GDS, in DRC and in LVS, and their power
@@ -183,7 +186,7 @@ lock,design,bench,mutants`), the tile's flow through routing with a check
 of its logs, the equivalence of the placed tile to its RTL, the early
 sign-off of both levels, and the project's own checks in `checks/` with
 their self-test. The last CI run from a fresh clone (`.ci/run` with an
-empty `HOME`), on commit `e811f4e`, passed 14 of 14 steps; the commits
+empty `HOME`), on commit `e6d5aaa`, passed 14 of 14 steps; the commits
 after it change records and documents only. Other targets:
 
 | Target | Result |
