@@ -621,8 +621,8 @@ The block has these other limits:
   die.
 - The hold margin is thin, |HOLD_WNS| at FF in the sign-off and in the
   flat timing. Worst setup is |SETUP_WNS|.
-- The top's VSS drop, |IR_TOP_VSS|, leaves less than 0.1 mV of its 1.9%
-  share, at the spine's west end. Keep the grid and the bump pattern as
+- The top's VSS drop, |IR_TOP_VSS|, leaves 0.5 mV of its 1.9% share, at
+  the spine's west end. Keep the grid and the bump pattern as
   they are, and judge any change with the sign-off's IR check.
 - No mode has ``test_mode`` at 1 with ``scan_en`` at 0, so scan capture
   with the reset synchronizers bypassed is not timed.
@@ -630,8 +630,8 @@ The block has these other limits:
   hardened netlist fixes the whole IDCODE at 0x15CE0001, with the field
   [11:1] at 0.
 
-.. |RUN| replace:: R026
-.. |TILE_RUN| replace:: R026
+.. |RUN| replace:: R033
+.. |TILE_RUN| replace:: R033
 .. |TILE_W| replace:: 66.96 um
 .. |NOTCH_W| replace:: 16.74 um
 .. |TILE_PITCH| replace:: 75.168 um
@@ -653,19 +653,19 @@ The block has these other limits:
 .. |SOURCE_POINTS| replace:: 735
 .. |IR_TILE_VDD| replace:: 0.161%
 .. |IR_TILE_VSS| replace:: 0.169%
-.. |IR_TOP_VDD| replace:: 1.27%
-.. |IR_TOP_VSS| replace:: 1.89%
-.. |IR_PLACEMENT| replace:: 1.56% (the mirrored u_tile4, VSS; u_tile0 1.55%)
-.. |IR_BOUND| replace:: 1.79% on VDD and 2.57% on VSS
-.. |POWER_TOP| replace:: 164.07 mW
+.. |IR_TOP_VDD| replace:: 1.35%
+.. |IR_TOP_VSS| replace:: 1.83%
+.. |IR_PLACEMENT| replace:: 1.55% (the mirrored u_tile4, VSS; u_tile0 1.54%)
+.. |IR_BOUND| replace:: 1.90% on VDD and 2.50% on VSS
+.. |POWER_TOP| replace:: 164.34 mW
 .. |POWER_TILE| replace:: 9.459 mW
-.. |CORE_CLOCK| replace:: 328.8 ps, 28.6 ps
-.. |FABRIC_CLOCK| replace:: 259.1 ps, 17.9 ps
-.. |TCK_CLOCK| replace:: 156.0 ps, 9.2 ps
+.. |CORE_CLOCK| replace:: 330.1 ps, 31.0 ps
+.. |FABRIC_CLOCK| replace:: 237.1 ps, 15.6 ps
+.. |TCK_CLOCK| replace:: 141.2 ps, 6.2 ps
 .. |TILE_CHAIN| replace:: 299 flops
 .. |TOP_CHAIN| replace:: 364 flops
 .. |PLACEMENT_FLAGS| replace:: 8 and 8
-.. |MACRO_OVERLAPS| replace:: 78,271
+.. |MACRO_OVERLAPS| replace:: 78,243
 .. |DRC_WINDOWS| replace:: 168 of the 840
 .. |HOLD_WNS| replace:: +2.5 ps
-.. |SETUP_WNS| replace:: +110.5 ps
+.. |SETUP_WNS| replace:: +98.3 ps
