@@ -350,3 +350,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - 2 (top)
      - 0
      - 292.464 x 274.75 um
+   * - R034
+     - e6d5aaa
+     - both, ``make handoff RUN=R033``
+     - every view of both levels with its manifest; the SDCs read back within 0.045 ps of R033's sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 292.464 x 274.75 um
