@@ -81,3 +81,20 @@ outline check, which stands in for the 'tool:' rows), and ``make ci-slvt``
 passed: 19 of 18,431 tile
 cells are SLVT (0.10%), 1,240 of the top's 105,532 (1.17%; 2.15% in
 R026), 1,392 of 252,980 overall (0.55%).
+
+DRC draws
+---------
+
+On the same layout, ``signoff run signoff/rce_top.toml -j 3 --only drc
+--seed S --out build/signoff/drc-sS`` for S = 2 and 4, and ``-j 4`` for
+S = 3 and 5, each pinned to its own cores beside the sign-off. Every run
+passed, with 0 markers in the rules that it judges (294,891 to 296,998
+stock markers in 16 rules, which the sign-off counts and does not judge).
+Counted by ``flow/drc_windows.py``::
+
+    R033: 168 (20.0%)    seed 2: 263 (31.3%)    seed 3: 311 (37.0%)
+    seed 4: 338 (40.2%)    seed 5: 358 (42.6%)
+    covered: 358 of 840 windows (42.6%)
+
+The other 482 windows of release 1.2's top are not drawn yet; this stays
+open.

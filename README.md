@@ -71,7 +71,7 @@ R019, which R026 and R033 measured again with the same figures.
 | Die | goal 80,500 um2 | 292.464 x 274.75 um (80,354 um2), spine 114.75 um | R033 |
 | Channels between tiles | at most 10 um | 8.208 um | R019 |
 | Routing | no overflow, no DRC | tile: 0 overflow, 0 markers; top: 0 router markers, 2 gcell edges over the 25% reserve, none over the free tracks (open) | tile R019, top R033 |
-| DRC | no error beyond a stock block's | 0 at both levels; the top's draws at 24 seeds cover 476 of its 840 windows (56.7%): 91% of the spine's rows, 31% of the tiles' rows (open); the tile's draws at nine seeds cover all 54 of its windows that hold its layout | R026, R028, R030, R031 |
+| DRC | no error beyond a stock block's | 0 at both levels; on release 1.2's top, draws at five seeds cover 358 of its 840 windows (42.6%) (open: release 1.1's top had 476 drawn at 24 seeds); the tile's draws at nine seeds cover all 54 of its windows that hold its layout | R033, R031 |
 | SLVT share | at most 25% of cells | tile 0.10%, top 1.17%, overall 0.55% | R033, `make ci-slvt` |
 | Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 364; all shift (own simulation) | R033 |
 | Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.459 mW (its own bench); top 164.34 mW with the tiles (estimate: SRAM power assumed) | tile R019, top R033 |
@@ -156,16 +156,17 @@ Open items and known weaknesses:
   is the specification's estimate, counted on top of their Liberty power,
   so the top's power and drops are high estimates.
 - The sign-off's DRC samples 168 of the top's 840 windows a run. On the
-  release layout, 24 draws covered 476 windows (56.7%), with 0 markers
-  in judged rules (runs R026, R028, R030 and R031). The draws favour the
-  spine (328 of its rows' 360 windows drawn); over the tiles' rows 148 of
-  480 are drawn, so the top's straps and wires over the tiles are
-  checked in under a third of them. The tile's own layout was drawn at
-  its level at nine seeds: all 54 of its 56 windows that hold it (the
-  other two lie wholly in the notch), 0 judged markers (run R031).
+  release 1.2 layout, five draws (R033's own and seeds 2 to 5) cover 358
+  windows (42.6%), with 0 markers in judged rules (run R033); the other
+  482 are not drawn, so most of the die is checked but not all of it. On
+  release 1.1's layout 24 draws had covered 476 (56.7%, runs R026 to
+  R031); release 1.2 changed the top's placement and routing, so those
+  draws no longer stand for it. The tile's own layout, unchanged, was
+  drawn at its level at nine seeds: all 54 of its 56 windows that hold it
+  (the other two lie wholly in the notch), 0 judged markers (run R031).
 - The placement and macros checks were run again at version 1.6d of the
-  sign-off command on the release layout (run R030): the same findings,
-  so both 'tool:' rows stay.
+  sign-off command on release 1.1's layout (run R032) and on release
+  1.2's (run R033): the same findings, so both 'tool:' rows stay.
 - Reads with no place in the reference, all sent through traceback, keep
   the lanes busy in only 78% of the cycles, because the traceback walk
   waits for the encoder (run R011).
