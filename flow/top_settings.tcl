@@ -92,8 +92,12 @@ set rail_stack_period_far 1
 set rail_stack_far 30.0
 # A stack's cut arrays are at most this many cuts wide. Its pads on M3 and
 # M5 run across their tracks, and at the M7 strap's full width each took
-# ten to fourteen of them.
-set rail_stack_columns 4
+# ten to fourteen of them. At four cuts (0.26 um) the pads still took seven
+# M3 and five M5 tracks, and the last two gcell edges over the global
+# router's reserve lay at such stacks under VSS straps (run R033). At two
+# cuts, on release 1.2's placement, global routing left none, and the flow's
+# own drop estimate rose by 0.13 mV on VSS and 0.32 mV on VDD (run R035).
+set rail_stack_columns 2
 # Sheet resistance of each layer (ohm a square) and resistance of each cut
 # (ohm) for the flow's IR estimate, which the kit's technology file leaves
 # out. They are the values that the sign-off's IR step prints in its run.
