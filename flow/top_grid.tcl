@@ -56,7 +56,7 @@ for {set strap 0} {$strap < $m9_straps} {incr strap} {
 # wide straps, hence the cut pitches, also for V6 in the stacks from the
 # rails.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $rail_stack_cut_pitch -max_columns $rail_stack_columns_far
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns $rail_stack_columns
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -99,70 +99,6 @@ pdngen
 # between the net's first and last column
 proc beyond_columns {columns x} {
   return [expr {max(0, [lindex $columns 0] - $x, $x - [lindex $columns end])}]
-}
-# 1 if a stack at x keeps its full width: beyond the outermost bump column
-# of its net by more than far, at one of the die's ends listed
-proc wide_stack {columns x far ends} {
-  return [expr {("west" in $ends && [lindex $columns 0] - $x > $far) ||
-    ("east" in $ends && $x - [lindex $columns end] > $far)}]
-}
-proc box_via {box} {
-  set via [$box getBlockVia]
-  if {$via eq "NULL" || $via eq ""} {
-    return ""
-  }
-  return $via
-}
-# A via of the same kind with fewer cut columns, made once: a generated via
-# with its parameters changed, or an array via with its middle cut columns
-# and its enclosures narrowed by the pitch of each column left out
-proc narrowed_via {block via columns pitch} {
-  if {![regexp {^(.*)_([0-9]+)_([0-9]+)_([0-9]+)_([0-9]+)$} [$via getName] -> stem rows cols pitch_x pitch_y]} {
-    return $via
-  }
-  if {$cols <= $columns} {
-    return $via
-  }
-  set name "${stem}_${rows}_${columns}_${pitch_x}_${pitch_y}"
-  set narrow [$block findVia $name]
-  if {$narrow ne "NULL" && $narrow ne ""} {
-    return $narrow
-  }
-  if {[$via hasParams]} {
-    set params [$via getViaParams]
-    if {[$params getNumCutCols] != $cols} {
-      error "via [$via getName] has [$params getNumCutCols] cut columns, not $cols"
-    }
-    $params setNumCutCols $columns
-    set narrow [odb::dbVia_create $block $name]
-    $narrow setViaParams $params
-    return $narrow
-  }
-  set cuts {}
-  foreach box [$via getBoxes] {
-    if {[[$box getTechLayer] getType] eq "CUT"} {
-      lappend cuts [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    }
-  }
-  set centres [lsort -real -unique $cuts]
-  if {[llength $centres] != $cols} {
-    error "via [$via getName] has [llength $centres] cut columns, not $cols"
-  }
-  set centre [expr {([lindex $centres 0] + [lindex $centres end]) / 2.0}]
-  set reach [expr {($columns - 1) * $pitch / 2.0 + 1}]
-  set shrink [expr {($cols - $columns) * $pitch / 2}]
-  set narrow [odb::dbVia_create $block $name]
-  foreach box [$via getBoxes] {
-    set layer [$box getTechLayer]
-    if {[$layer getType] eq "CUT"} {
-      if {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre) <= $reach} {
-        odb::dbBox_create $narrow $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    } else {
-      odb::dbBox_create $narrow $layer [expr {[$box xMin] + $shrink}] [$box yMin] [expr {[$box xMax] - $shrink}] [$box yMax]
-    }
-  }
-  return $narrow
 }
 proc via_name {box} {
   set via [$box getBlockVia]
@@ -259,12 +195,11 @@ foreach net {VDD VSS} {
         set last $x
       }
       if {[lindex $marks $i]} {
-        dict set keep [list $x $y] [wide_stack $net_columns $x $far $rail_stack_wide_ends]
+        dict set keep [list $x $y] 1
       }
     }
   }
   set removed 0
-  set narrowed 0
   foreach key [dict keys $rail_keys] {
     if {![dict exists $keep $key]} {
       foreach box [dict get $stacks $key] {
@@ -276,36 +211,7 @@ foreach net {VDD VSS} {
         }
       }
       incr removed
-    } elseif {![dict get $keep $key]} {
-      # Between the bump columns, the kept stack is narrowed to
-      # rail_stack_columns cuts: its vias, and its pads by the cut pitch
-      # that each cut column left takes.
-      set pitch [expr {round($rail_stack_cut_pitch * $dbu)}]
-      set shrink [expr {($rail_stack_columns_far - $rail_stack_columns) * $pitch / 2}]
-      foreach box [dict get $stacks $key] {
-        set via [box_via $box]
-        if {$via eq ""} {
-          continue
-        }
-        set narrow [narrowed_via $block $via $rail_stack_columns $pitch]
-        if {$narrow ne $via} {
-          set point [$box getViaXY]
-          odb::dbSBox_create [$box getSWire] $narrow [lindex $point 0] [lindex $point 1] [$box getWireShapeType]
-          odb::dbSBox_destroy $box
-        }
-      }
-      if {[dict exists $pads $key]} {
-        foreach box [dict get $pads $key] {
-          if {[$box getDX] <= 2 * $shrink} {
-            continue
-          }
-          odb::dbSBox_create [$box getSWire] [$box getTechLayer] [expr {[$box xMin] + $shrink}] [$box yMin] \
-            [expr {[$box xMax] - $shrink}] [$box yMax] [$box getWireShapeType]
-          odb::dbSBox_destroy $box
-        }
-      }
-      incr narrowed
     }
   }
-  puts "$net: $removed of [dict size $rail_keys] rail stacks taken off, $narrowed narrowed to $rail_stack_columns cuts, [llength $xs] strap columns, [llength $ys] rails, [dict size $on_piece] rail pieces"
+  puts "$net: $removed of [dict size $rail_keys] rail stacks taken off, [llength $xs] strap columns, [llength $ys] rails, [dict size $on_piece] rail pieces"
 }

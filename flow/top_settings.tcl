@@ -90,21 +90,10 @@ set m9_strap_pitch 6.0
 set rail_stack_period 3
 set rail_stack_period_far 1
 set rail_stack_far 30.0
-# A stack's cut arrays are rail_stack_columns cuts wide, at the cut pitch,
-# and rail_stack_columns_far at the die's ends in rail_stack_wide_ends,
-# beyond rail_stack_far of the outermost bump column of its net. The
-# stacks' pads on M3 and M5 run across their tracks: at the M7 strap's full
-# width each took ten to fourteen of them, and at four cuts (0.26 um) still
-# seven M3 and five M5 tracks, where the last two gcell edges over the
-# global router's reserve lay, under VSS straps (run R033). At two cuts
-# everywhere, global routing left none, but the VSS drop east of the last
-# bump column, among the traceback logic beside its SRAMs, rose from 12.7
-# to 13.6 mV, over the 1.9% share, while the west end stayed at 12.8 mV
-# (run R036): the east end's drop rests on its stacks.
-set rail_stack_columns 2
-set rail_stack_columns_far 4
-set rail_stack_wide_ends {east}
-set rail_stack_cut_pitch 0.078
+# A stack's cut arrays are at most this many cuts wide. Its pads on M3 and
+# M5 run across their tracks, and at the M7 strap's full width each took
+# ten to fourteen of them.
+set rail_stack_columns 4
 # Sheet resistance of each layer (ohm a square) and resistance of each cut
 # (ohm) for the flow's IR estimate, which the kit's technology file leaves
 # out. They are the values that the sign-off's IR step prints in its run.
