@@ -177,9 +177,13 @@ folder under ``tests/cases`` or the layout run that covers it.
        to every column (to 5), and the rows along the tiles' pin edges and
        the corner of the reference SRAMs were the places left. With bands
        of lower cell density there: 2 edges, each by one track, none short
-       of free tracks (R033)
+       of free tracks (R033). Both lie under VSS straps at rail stacks,
+       whose pads take seven M3 and five M5 tracks: with two-cut stacks
+       global routing left none (R035, R036), but the VSS drop rose over
+       its share at the die's east end (1.944%, R036), and with four cuts
+       kept there 2 edges came back (R037); release 1.2's grid stands
      - Open, 2 edges: runs R014, R018, R019, R024, R026, R029, R031,
-       R032, R033; ``signoff/pending``
+       R032, R033, R035 to R037; ``signoff/pending``
    * - R3-4
      - The flow had no ECO stage for the last fixes on the routed database
      - medium

@@ -360,3 +360,33 @@ the sign-off deck's markers in rules that stock blocks keep.
      - n/a
      - n/a
      - 292.464 x 274.75 um
+   * - R035
+     - e6d5aaa, eb163c3
+     - top, router and grid probes on R033's clock-tree database
+     - the last 2 edges lie under VSS straps at rail stacks whose pads take the M3 and M5 tracks; two-cut stacks leave 0 on that placement
+     - n/a
+     - n/a
+     - n/a
+     - 0 to 6 over the probes
+     - n/a
+     - 292.464 x 274.75 um
+   * - R036
+     - eb163c3
+     - both, ``make signoff`` with two-cut rail stacks
+     - tile SIGNOFF PASS (tile built again, same DEF); top SIGNOFF FAIL on the VSS drop, 1.944% (13.61 mV) at the east end
+     - +97.1 (top)
+     - 0
+     - +3.3 (top, FF)
+     - 0 (top)
+     - 0
+     - 292.464 x 274.75 um
+   * - R037
+     - 21cf319
+     - top, four-cut stacks at the east end only; stopped in the ECO stage
+     - no gain: 2 edges after repair; IR estimates of grids against the sign-off
+     - +89.6 (top, route stage)
+     - 0
+     - +1.6 (top, FF, route stage)
+     - 2 (top)
+     - n/a
+     - 292.464 x 274.75 um

@@ -44,7 +44,9 @@ where release 1.1 (commit `f33d334`, run R026) left 23. Releases 1.1 and
   derated capacity (23 in release 1.1, 286 in release 1.0), none short of
   free tracks and each over by one track; detailed routing is clean. This
   miss of the project's closure goal stays in `signoff/pending` (runs
-  R032, R033).
+  R032, R033). Narrower rail stacks under the straps cleared it (run
+  R036) but took the VSS drop over its share, so they are not in use
+  (runs R035 to R037).
 - The RTL is frozen at commit `7608ea5`.
 
 `make handoff RUN=R033` builds the hand-off views of both levels from
@@ -138,7 +140,16 @@ Open items and known weaknesses:
   or R032 reached zero, and the figure moves by a few edges from one
   placement draw to the next. Hold repair with the kit's delay cells cut
   the hold cells by a third or more in trials, but is not in use: it did
-  not lower the overflow.
+  not lower the overflow. Both edges lie under VSS straps at the stacks
+  that join the rails to them, whose pads on M3 and M5 take seven and
+  five tracks (run R035). With the stacks two cuts wide in place of four,
+  global routing left no edge (runs R035, R036), but the sign-off's VSS
+  drop rose from 12.73 to 13.61 mV (1.944%, over the 1.9% share) among
+  the traceback logic at the die's east end, whose drop rests on its
+  stacks (run R036); with four cuts kept at that end, 2 edges came back
+  (run R037). The flow's IR estimate, given the sign-off's power per
+  instance, reads every such grid at or just under the share at its worst
+  end. Release 1.2's grid stands.
 - The top's VSS drop is 12.80 mV against the 13.3 mV share (R033), 0.50
   mV of margin (0.08 mV in release 1.1), at the spine's west end beyond
   the last VSS bump column. Only the sign-off judges the drop.
@@ -187,8 +198,11 @@ lock,design,bench,mutants`), the tile's flow through routing with a check
 of its logs, the equivalence of the placed tile to its RTL, the early
 sign-off of both levels, and the project's own checks in `checks/` with
 their self-test. The last CI run from a fresh clone (`.ci/run` with an
-empty `HOME`), on commit `e6d5aaa`, passed 14 of 14 steps; the commits
-after it change records and documents only. Other targets:
+empty `HOME`), on commit `e6d5aaa`, passed 14 of 14 steps. After it,
+commits `eb163c3` and `21cf319` changed the top's grid for runs R036 and
+R037, and commit `a5b8890` took both back, so the files that CI and the
+flow read are again those of `e6d5aaa`; the other commits change records
+and documents only. Other targets:
 
 | Target | Result |
 |---|---|
