@@ -42,6 +42,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--pitch", type=float, default=10.0)
+    parser.add_argument("--band", nargs=3, action="append", default=[], metavar=("NAME", "Y0", "Y1"),
+                        help="also count the windows whose centre lies in y0 <= y < y1 (um)")
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
     args = parser.parse_args()
     # The die is cut into ceil(side / pitch) windows a side, each of the
@@ -55,6 +57,16 @@ def main():
         union |= drawn
         print(f"{folder}: {len(drawn)} windows, {len(union)} of {total} so far ({100 * len(union) / total:.1f}%)")
     print(f"covered: {len(union)} of {total} windows ({100 * len(union) / total:.1f}%)")
+    step_y = args.die[1] / rows
+    for name, low, high in args.band:
+        low, high = float(low), float(high)
+        band_rows = [row for row in range(rows) if low <= (row + 0.5) * step_y < high]
+        if not band_rows:
+            raise SystemExit(f"band {name}: no window row has its centre in {low} to {high} um")
+        in_band = [window for window in union if window[1] in band_rows]
+        band_total = columns * len(band_rows)
+        print(f"band {name} ({low:g} to {high:g} um, {len(band_rows)} rows): {len(in_band)} of {band_total} windows "
+              f"({100 * len(in_band) / band_total:.1f}%)")
     return 0
 
 
