@@ -216,6 +216,6 @@ folder under ``tests/cases`` or the layout run that covers it.
        runs R028 and R030), 0 judged markers; seeds 12 to 24: 476 of
        840 (56.7%, run R031), 91% of the spine's rows and 31% of the
        tiles' rows; the tile's own draws at seeds 2 to 9 cover every
-       window that holds its layout (54 of 56), 0 judged markers; on the release 1.2 layout, seeds 2 to 11 beside R033's draw: 417
-       of 840 (49.6%, runs R033 and R038), 325 of the spine's 360
+       window that holds its layout (54 of 56), 0 judged markers; on the release 1.2 layout, seeds 2 to 12 beside R033's draw: 421
+       of 840 (50.1%, runs R033 and R038), 325 of the spine's 360
        (90.3%), 0 judged markers

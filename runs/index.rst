@@ -392,8 +392,8 @@ the sign-off deck's markers in rules that stock blocks keep.
      - 292.464 x 274.75 um
    * - R038
      - e6d5aaa
-     - top, ``drc`` at seeds 6 to 11 on release 1.2's layout
-     - 417 of 840 windows drawn with R033's and seeds 2 to 5 (49.6%), 325 of the spine's 360 (90.3%)
+     - top, ``drc`` at seeds 6 to 12 on release 1.2's layout
+     - 421 of 840 windows drawn with R033's and seeds 2 to 5 (50.1%), 325 of the spine's 360 (90.3%)
      - n/a
      - n/a
      - n/a

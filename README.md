@@ -73,7 +73,7 @@ R019, which R026 and R033 measured again with the same figures.
 | Die | goal 80,500 um2 | 292.464 x 274.75 um (80,354 um2), spine 114.75 um | R033 |
 | Channels between tiles | at most 10 um | 8.208 um | R019 |
 | Routing | no overflow, no DRC | tile: 0 overflow, 0 markers; top: 0 router markers, 2 gcell edges over the 25% reserve, none over the free tracks (open) | tile R019, top R033 |
-| DRC | no error beyond a stock block's | 0 at both levels; on release 1.2's top, draws at eleven seeds cover 417 of its 840 windows (49.6%), 325 of the spine's 360 (90.3%) (open); the tile's draws at nine seeds cover all 54 of its windows that hold its layout | R033, R038, R031 |
+| DRC | no error beyond a stock block's | 0 at both levels; on release 1.2's top, draws at twelve seeds cover 421 of its 840 windows (50.1%), 325 of the spine's 360 (90.3%) (open); the tile's draws at nine seeds cover all 54 of its windows that hold its layout | R033, R038, R031 |
 | SLVT share | at most 25% of cells | tile 0.10%, top 1.17%, overall 0.55% | R033, `make ci-slvt` |
 | Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 364; all shift (own simulation) | R033 |
 | Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.459 mW (its own bench); top 164.34 mW with the tiles (estimate: SRAM power assumed) | tile R019, top R033 |
@@ -167,12 +167,12 @@ Open items and known weaknesses:
   is the specification's estimate, counted on top of their Liberty power,
   so the top's power and drops are high estimates.
 - The sign-off's DRC samples 168 of the top's 840 windows a run. On the
-  release 1.2 layout, eleven draws (R033's own and seeds 2 to 11) cover
-  417 windows (49.6%), with 0 markers in judged rules (runs R033, R038):
+  release 1.2 layout, twelve draws (R033's own and seeds 2 to 12) cover
+  421 windows (50.1%), with 0 markers in judged rules (runs R033, R038):
   325 of the spine's 360 (90.3%), where the top's own cells stand, and
-  92 of the 480 in the tile rows, whose tiles are drawn at their own
-  level. The other 423 windows are not drawn, and each new draw adds
-  fewer (8 at seed 11). On
+  96 of the 480 in the tile rows, whose tiles are drawn at their own
+  level. The other 419 windows are not drawn, and each new draw adds
+  fewer (4 at seed 12). On
   release 1.1's layout 24 draws had covered 476 (56.7%, runs R026 to
   R031); release 1.2 changed the top's placement and routing, so those
   draws no longer stand for it. The tile's own layout, unchanged, was
