@@ -13,6 +13,7 @@ import rce_model as rm
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 IMAGE_WORDS = 1 << 16
+SLAVE_WORDS = 1 << 21
 FULL = (1 << 128) - 1
 
 # memory layout shared by the cases
@@ -21,6 +22,7 @@ REF_MAIN = 0x10000
 INDEX_LARGE = 0x20000
 INDEX_SMALL = 0x40000
 REF_SECOND = 0x50000
+REF_HIGH = 0x1000000
 
 
 class Case:
@@ -42,7 +44,7 @@ class Case:
 
     # Memory: write one word, keeping regions apart
     def put_word(self, address, value, region):
-        assert 0 <= address < IMAGE_WORDS, "word %x is outside the image" % address
+        assert 0 <= address < SLAVE_WORDS, "word %x is outside the slave's memory" % address
         holder = self.owner.setdefault(address, region)
         assert holder == region, "word %x of %s written by %s" % (address, holder, region)
         self.words[address] = value
@@ -137,7 +139,7 @@ class Case:
         return [self.rng.randrange(4) for _ in range(length)]
 
     # Index: fill the buckets that each segment of a read touches
-    def index_read(self, bases, positions=None, others=None, entries=4):
+    def index_read(self, bases, positions=None, others=None, entries=4, spread=0):
         others = others or self.random_entry
         start = 0
         for length in rm.cut_lengths(len(bases)):
@@ -147,7 +149,10 @@ class Case:
                 truth = None
                 if positions is not None:
                     truth = true_position(positions, start + p)
-                self.fill_bucket(rm.bucket_word(self.config, hash_value), truth, p, others, entries)
+                pick = others
+                if spread and truth is not None:
+                    pick = self.near_entry(truth, spread)
+                self.fill_bucket(rm.bucket_word(self.config, hash_value), truth, p, pick, entries)
             start += length
 
     # Index: random read whose buckets stay empty, so it has no candidate
@@ -187,6 +192,13 @@ class Case:
     # Index: random reference position of the current configuration
     def random_entry(self, p):
         return self.rng.randrange(max(self.config.ref_length, 1))
+
+    # Index: entries within spread bases of a true place, never on it
+    def near_entry(self, truth, spread):
+        def pick(p):
+            offset = self.rng.choice([k for k in range(-spread, spread + 1) if k])
+            return truth + offset
+        return pick
 
     # Index: bucket words of a segment under the current configuration
     def bucket_words(self, segment):
@@ -419,6 +431,46 @@ of more than one beat.
         start = whole_start()
         bases, positions = case.sample(reference, start, 108, case.rng.randrange(4), indels)
         case.index_read(case.send_read(bases), positions, others=whole_window)
+    return case
+
+
+# Case short_segments: 150-base reads, cut into two segments of 75
+def case_short_segments():
+    case = Case("short_segments", 1014, """
+Peak load of short segments: 64 reads of 150 bases, each cut into two
+segments of 75, sampled from a 64k-base reference with up to three
+substitutions and at most one indel of one to three bases. The index has
+2^20 buckets, so reads seldom share one. Every bucket that a segment
+touches holds four entries, the true place and others up to 8 bases from
+it, so every segment has 16 candidates near its read and aligns.
+""")
+    reference = case.add_reference(REF_HIGH, 65536)
+    case.configure(window=8, band_offset=16, threshold=30, index_log2=20, ref_length=65536,
+                   index_base=INDEX_MAIN, ref_base=REF_HIGH)
+    for _ in range(64):
+        indels = ()
+        if case.rng.random() < 0.5:
+            size = case.rng.choice([-3, -2, -1, 1, 2, 3])
+            indels = ((case.rng.randrange(20, 130), size),)
+        start = case.rng.randrange(100, 65000)
+        bases, positions = case.sample(reference, start, 150, case.rng.randrange(4), indels)
+        case.index_read(case.send_read(bases), positions, spread=8)
+    return case
+
+
+# Case long_traceback: random reads realigned under the largest threshold
+def case_long_traceback():
+    case = Case("long_traceback", 1015, """
+160 random reads of 108 bases with no place in the 64k-base reference. Every
+bucket that a read touches holds four random entries, so every segment has
+16 unrelated candidates. Threshold 255 sends every segment through traceback
+with a path of about 54 edits.
+""")
+    case.add_reference(REF_MAIN, 65536)
+    case.clear_index(INDEX_MAIN, 12)
+    case.configure(threshold=255, ref_length=65536, index_base=INDEX_MAIN, ref_base=REF_MAIN)
+    for _ in range(160):
+        case.index_read(case.send_read(case.junk(108)))
     return case
 
 
@@ -832,6 +884,8 @@ CASES = {
     "lane_slots": case_lane_slots,
     "window_before": case_window_before,
     "lane_diagonals": case_lane_diagonals,
+    "short_segments": case_short_segments,
+    "long_traceback": case_long_traceback,
 }
 
 
@@ -851,6 +905,13 @@ def check_coverage(name, stats):
         need(stats["records"] == 160 and kinds[0] == 160, "every record aligned")
         need(stats["full segments"] == 160, "16 candidates in every segment")
         need(stats["split windows"] == 0 and stats["windows past ref_length"] == 0, "whole windows in one burst")
+    if name == "short_segments":
+        need(stats["records"] == 128 and kinds[0] == 128, "every record aligned")
+        need(stats["full segments"] == 128, "16 candidates in every segment")
+    if name == "long_traceback":
+        need(stats["records"] == 160 and kinds[0] == 160, "every record aligned")
+        need(stats["full segments"] == 160, "16 candidates in every segment")
+        need(sum(stats["edits"].values()) >= 40 * 160, "long paths")
     if name == "smoke":
         need(all(count > 0 for count in kinds), "every kind")
     if name == "mixed_lengths":

@@ -320,6 +320,22 @@ def test_lane_diagonal_sweep():
         assert filled == [outcome.best]
 
 
+def test_short_segment_case():
+    import gen_cases
+    case = gen_cases.case_short_segments()
+    for word, (slots, _) in case.buckets.items():
+        case.words[word] = sum(entry << (32 * m) for m, entry in enumerate(slots))
+    outcomes = rm.run_model(case.beats, rm.Memory(case.words, case.errors))
+    # two 75-base segments a read, 16 candidates near each
+    assert [len(o.segment.bases) for o in outcomes] == [75] * 128
+    assert all(o.segment.config.index_log2 == 20 for o in outcomes)
+    for outcome in outcomes:
+        starts = [c.cs for c in outcome.candidates if c is not None and c.window is not None]
+        assert len(starts) == 16
+        assert max(starts) - min(starts) <= 2 * 8 + 3
+        assert outcome.kind == rm.KIND_ALIGNED
+
+
 def main():
     tests = [(name, item) for name, item in sorted(globals().items()) if name.startswith("test_")]
     passed = failed = 0

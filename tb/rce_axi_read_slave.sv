@@ -17,7 +17,8 @@ module rce_axi_read_slave (
   input  logic         rready
 );
 
-  localparam int WORDS = 65536;
+  // 32 MB, which holds an index of 2^20 buckets below a reference
+  localparam int WORDS = 1 << 21;
   localparam int ERROR_SLOTS = 256;
   localparam int QUEUE_DEPTH = 256;
 
@@ -187,7 +188,7 @@ module rce_axi_read_slave (
         rvalid <= 1'b1;
       end else if (outstanding > 0 && cycle >= queue_cycle[head] + latency - 1 && !chance(r_stall_pct)) begin
         word = (queue_addr[head] >> 4) + beat;
-        rdata <= mem[word[15:0]];
+        rdata <= mem[word[20:0]];
         rresp <= is_error(word) ? 2'd2 : 2'd0;
         rlast <= beat == queue_beats[head] - 1;
         rvalid <= 1'b1;

@@ -420,9 +420,7 @@ module rce_top_tb;
     out = tdo;
   endtask
 
-  // The TAP may hold Test-Logic-Reset for a few edges after trst_n rises,
-  // so TMS stays high for two edges before it moves to Run-Test/Idle.
-  // Two edges are not enough to reach Test-Logic-Reset through TMS alone.
+  // Hold TMS high for two edges, then move to Run-Test/Idle
   task automatic tap_idle();
     logic unused;
     tap_step(1'b1, 1'b0, unused);
@@ -527,6 +525,36 @@ module rce_top_tb;
     end
   endtask
 
+  // IDCODE scan that starts at the first rising edge after trst_n rises
+  task automatic check_idcode_first_edge();
+    logic [31:0] out;
+    logic unused;
+
+    // pulse trst_n for two cycles and release it while tck is high
+    @(posedge tck);
+    #(10ns);
+    tms = 1'b1;
+    tdi = 1'b0;
+    trst_n = 1'b0;
+    #(2.0 * tck_period_ns * 1ns);
+    trst_n = 1'b1;
+
+    // Run-Test/Idle on the first edge, then the DR scan
+    tap_step(1'b0, 1'b0, unused);
+    tap_dr(32, 32'd0, out);
+    $display("IDCODE %h scanned from the first edge after trst_n", out);
+    if (out !== IDCODE) begin
+      miss($sformatf("IDCODE %h from the first edge after trst_n, expected %h", out, IDCODE));
+    end
+
+    // Return through Test-Logic-Reset by TMS alone, so that a TAP that lost
+    // the first edges does not upset the checks that follow.
+    for (int i = 0; i < 5; i++) begin
+      tap_step(1'b1, 1'b0, unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   // IDCODE after trst_n, Capture-IR, and BYPASS for its code and an unlisted one
   task automatic check_tap_registers();
     logic [31:0] out;
@@ -537,6 +565,7 @@ module rce_top_tb;
     if (out !== IDCODE) begin
       miss($sformatf("IDCODE %h after trst_n, expected %h", out, IDCODE));
     end
+    check_idcode_first_edge();
 
     check_bypass(IR_BYPASS);
     check_bypass(IR_UNLISTED);
@@ -592,6 +621,50 @@ module rce_top_tb;
         miss($sformatf("%0d core cycles a segment, the limit is %0d", mean, limit));
       end
     end
+  endtask
+
+  // mean core cycles between the headers of records first and last
+  task automatic steady_interval(string name, int first, int last, output real mean);
+    longint span;
+
+    mean = 0.0;
+    if (u_monitor.records <= last) begin
+      miss($sformatf("%s: only %0d records, too few for records %0d to %0d", name, u_monitor.records, first, last));
+      return;
+    end
+    span = u_monitor.header_cycle[last] - u_monitor.header_cycle[first];
+    mean = real'(span) / real'(last - first);
+    $display("%s: record headers %0d to %0d: %0d core cycles, %0.2f a segment", name, first, last, span, mean);
+  endtask
+
+  // Second phase of the workload: 150-base reads cut 75 + 75, with ARREADY
+  // held high. The groups alternate, so records come (2 x 75 + B) / 2 apart.
+  task automatic test_short_segments();
+    real mean;
+    real limit;
+
+    // configure all three interfaces, so that the phase can follow any test
+    u_slave.configure(64, 0, 0, 256, seed);
+    u_driver.configure(0, seed);
+    u_monitor.configure(0, 1, seed);
+    run_next_case("short_segments");
+    steady_interval("short_segments", 24, 104, mean);
+    $display("FIGURE short_segment_cycles %0.2f", mean);
+    limit = real'(2 * 75 + rce_pkg::BAND_WIDTH) / 2.0 + 0.5;
+    if (mean > limit) begin
+      miss($sformatf("short_segments: %0.2f core cycles a segment, the limit is %0.2f", mean, limit));
+    end
+  endtask
+
+  // Random reads that all go through traceback, about 54 edits a path.
+  // This only measures the interval, so it is not in the list of runs.
+  task automatic test_long_traceback();
+    real mean;
+
+    configure_traffic(64, 0, 0, 0, 0, 1);
+    run_case("long_traceback");
+    steady_interval("long_traceback", 20, 140, mean);
+    $display("FIGURE traceback_segment_cycles %0.2f", mean);
   endtask
 
   // AXI reads by kind: index buckets are one beat, candidate windows longer
@@ -967,7 +1040,11 @@ module rce_top_tb;
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
 
     case (test_name)
-      "workload": test_workload();
+      "workload": begin
+        test_workload();
+        test_short_segments();
+      end
+      "long_traceback": test_long_traceback();
       "peak": test_peak();
       "mixed": begin
         test_plain("mixed_lengths", 64, 0, 0, 10, 10, 4);
