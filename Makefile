@@ -248,7 +248,7 @@ ir-maps:
 # The tile's scan shift takes its final netlist once there is one. The flat
 # timing reads the sign-off's outputs of both levels.
 TILE_LAST = $(if $(wildcard $(TILE)/8_finish.def),$(TILE)/8_finish,$(TILE)/5_place)
-CHECK_MODELS := --model tb/sram/ICGx2_ASAP7_75t_L.sv $(foreach sram,$(SRAMS),--model tb/sram/$(sram).sv)
+CHECK_MODELS := --model tb/sram/AO22x1_ASAP7_75t_L.sv --model tb/sram/ICGx2_ASAP7_75t_L.sv $(foreach sram,$(SRAMS),--model tb/sram/$(sram).sv)
 SIGNOFF_TILE ?= $(BUILD)/signoff/rce_tile
 SIGNOFF_TOP ?= $(BUILD)/signoff/rce_top
 TOP_CLOCK_DB ?= $(TOP_DIR)/8_finish.odb

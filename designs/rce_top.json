@@ -4,6 +4,7 @@
     "rtl/top/rce_pkg.sv",
     "rtl/common/rce_clock_gate.sv",
     "rtl/common/rce_mbist.sv",
+    "rtl/common/rce_reset_bypass.sv",
     "rtl/common/rce_reset_sync.sv",
     "rtl/common/rce_sram.sv",
     "rtl/common/rce_sync.sv",
@@ -78,6 +79,7 @@
   "bench": {
     "top": "rce_top_tb",
     "files": [
+      "tb/sram/AO22x1_ASAP7_75t_L.sv",
       "tb/sram/ICGx2_ASAP7_75t_L.sv",
       "tb/sram/fakeram7_256x32.sv",
       "tb/sram/fakeram7_64x256.sv",

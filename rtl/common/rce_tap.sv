@@ -70,21 +70,13 @@ module rce_tap #(
     endcase
   end
 
-  // trst_n clears the TAP at once and is released through a synchronizer,
-  // so the TAP stays in Test-Logic-Reset over the first two rising edges of
-  // tck after trst_n rises. The TAP flops stay off the scan chains, which
-  // lets them clear asynchronously.
-  logic tap_rst_n;
-
-  rce_reset_sync u_reset_sync (
-    .clk       (tck),
-    .rst_n_in  (trst_n),
-    .test_mode (1'b0),
-    .rst_n_out (tap_rst_n)
-  );
-
-  always_ff @(posedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  // trst_n clears the TAP flops directly, as IEEE 1149.1 assumes, so TMS
+  // counts from the first rising edge of tck after trst_n rises. With TMS
+  // held at 1 during the release, every flop's next value is its reset value,
+  // so a release close to an edge changes nothing. The TAP flops stay off the
+  // scan chains, which lets them clear asynchronously.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= next_state;
@@ -103,8 +95,8 @@ module rce_tap #(
   // Both updates, here and for MBIST_CTRL, land on the rising edge that
   // leaves the Update state. That is half a cycle after the standard's
   // falling edge and cannot be told apart at the pins.
-  always_ff @(posedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= INSTR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
       instruction <= INSTR_IDCODE;
@@ -166,8 +158,8 @@ module rce_tap #(
   end
 
   // update MBIST_CTRL
-  always_ff @(posedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       mbist_ctrl <= 8'd0;
     end else if (state == TEST_LOGIC_RESET) begin
       mbist_ctrl <= 8'd0;
@@ -177,8 +169,8 @@ module rce_tap #(
   end
 
   // drive TDO on the falling edge
-  always_ff @(negedge tck or negedge tap_rst_n) begin
-    if (!tap_rst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       tdo <= 1'b0;
       tdo_en <= 1'b0;
     end else begin

@@ -5,7 +5,6 @@ module rce_axi_bridge (
   // core side
   input  logic         core_clk,
   input  logic         core_rst_n,
-  input  logic         core_rst_async_n,
   input  logic         ar_valid,
   output logic         ar_ready,
   input  logic [31:0]  ar_addr,
@@ -117,10 +116,10 @@ module rce_axi_bridge (
   assign fabric_ready = core_use;
 
   // accept read requests
-  assign ar_ready = core_use & ~ar_full & core_rst_async_n;
+  assign ar_ready = core_use & ~ar_full;
 
   // present read data
-  assign r_valid = r_out_valid & core_use & core_rst_async_n;
+  assign r_valid = r_out_valid & core_use;
   assign r_taken = r_valid & r_ready;
   assign r_load = core_use & ~r_empty & (~r_out_valid | r_taken);
 
@@ -260,7 +259,10 @@ module rce_axi_bridge (
   end
 
   // issue read requests
-  assign ar_handshake = m_axi_arvalid & m_axi_arready;
+  // Only the pins see the reset level at once. The registers and the FIFO
+  // that a handshake writes take the ungated valid and ready, so that the
+  // level never races their clock edge.
+  assign ar_handshake = ar_hold & m_axi_arready;
   assign ar_pop = fabric_use & ~drain & ~ar_empty & (~ar_hold | ar_handshake);
 
   always_ff @(posedge fabric_clk) begin
@@ -306,7 +308,7 @@ module rce_axi_bridge (
   end
 
   // register read data at the pins
-  assign r_handshake = m_axi_rvalid & m_axi_rready;
+  assign r_handshake = m_axi_rvalid & r_ready_pin;
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin

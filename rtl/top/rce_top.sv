@@ -236,7 +236,12 @@ module rce_top
     .q   (core_rst_synced_n)
   );
 
-  assign core_rst_sync_n = test_mode ? core_rst_n : core_rst_synced_n;
+  rce_reset_bypass u_core_bypass (
+    .test_mode    (test_mode),
+    .rst_n_pin    (core_rst_n),
+    .rst_n_synced (core_rst_synced_n),
+    .rst_n        (core_rst_sync_n)
+  );
 
   rce_reset_sync u_fabric_reset (
     .clk       (fabric_clk),
@@ -251,7 +256,12 @@ module rce_top
     .q   (fabric_rst_synced_n)
   );
 
-  assign fabric_rst_sync_n = test_mode ? fabric_rst_n : fabric_rst_synced_n;
+  rce_reset_bypass u_fabric_bypass (
+    .test_mode    (test_mode),
+    .rst_n_pin    (fabric_rst_n),
+    .rst_n_synced (fabric_rst_synced_n),
+    .rst_n        (fabric_rst_sync_n)
+  );
 
   // Pass the top's own chains through until the layout stitches them
   assign scan_out[TILE_CHAIN_BITS +: TOP_CHAINS] = scan_in[TILE_CHAIN_BITS +: TOP_CHAINS];
@@ -397,7 +407,6 @@ module rce_top
     .scan_en            (scan_en),
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_sync_n),
-    .core_rst_async_n   (core_rst_async_n),
     .ar_valid           (ar_valid),
     .ar_ready           (ar_ready),
     .ar_addr            (ar_addr),
