@@ -18,7 +18,7 @@ HANDOFF_OPEN_TOOLS := $(shell openroad -version) $(shell sta -version)
 SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
 # Clock gates
-# The shift mode holds test_mode, and with it the gates' test enables, at 1.
+# The gates take scan_en as their test enable, which the shift mode holds at 1.
 CLOCK_GATE_CELLS := ICG*
 CLOCK_GATE_TEST_PIN := SE
 HANDOFF_FREE_TEST_MODES_rce_tile :=

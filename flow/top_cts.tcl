@@ -180,9 +180,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 # Repair limits, then setup and hold at both corners
-# The scan ports are timed against both clocks, and a few of their paths into
-# the other domain cannot meet the crossing bound. The repair closes the
-# other ends all the same.
+# Setup repair goes on past an end that it cannot close, so that one hard
+# end never leaves the others unrepaired.
 hook_repair_settings
 repair_design
 repair_timing -setup -setup_margin $setup_margin

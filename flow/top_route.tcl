@@ -217,9 +217,8 @@ proc failing_ends {delay} {
 # the new buffers moves a few ends again, so a round follows while hold
 # fails. The SDC is read again after each extraction, because the port
 # delays follow the registers' mean clock arrival, which the repair moves.
-# Hold repair may lengthen paths that miss setup, because a scan port that
-# misses the crossing bound into one domain would else keep its hold miss
-# into the other.
+# Hold repair may lengthen a path past its setup margin. A hold miss fails at
+# any clock rate, and the next round's setup repair takes up such a path.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   hook_extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
   read_sdc $::env(SDC)
