@@ -110,7 +110,8 @@ Input stream
 A packet is one or more beats ended by ``s_axis_tlast``. ``s_axis_tuser`` on
 its first beat selects the kind: 1 for a configuration packet, 0 for a read.
 ``s_axis_tuser`` on later beats is ignored. ``s_axis_tkeep`` is read only on
-read data beats.
+read data beats. Bits that no table names are ignored, and so are bases past
+the read length.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -168,7 +169,9 @@ after the configuration packet's last beat. Segments that entered earlier
 keep the configuration that was current when they entered, for every step
 of their processing. The engine holds up to four configurations at once. A
 fifth configuration packet is held off (``s_axis_tready`` low on its first
-beat) until every segment that uses the oldest one has been emitted.
+beat) until every segment that uses the oldest one has been emitted. Slots
+are reused in arrival order, so a packet waits for the segments of the
+configuration four packets before it, even where a younger one is unused.
 
 Read packet
 ~~~~~~~~~~~
@@ -200,9 +203,16 @@ segment takes 108 bases if ``r`` > 216, ``ceil(r/2)`` bases if
 108 < ``r`` <= 216, and ``r`` bases otherwise. A 150-base read gives 75 + 75,
 a 217-base read 108 + 55 + 54, and a 100-base read one segment of 100.
 
-``s_axis_tready`` is low while 64 segments are in flight, while a memory
+A segment is in flight from the beat that holds its last base until its
+record's last beat is taken. The input closes while 64 segments are written
+to the pending SRAM and not yet emitted. The segment in the assembly
+register and one more completed in the input stage are still taken, so 65
+segments are taken while the output is stalled, and up to 66 are in flight
+while it runs. Nothing is lost. ``s_axis_tready`` is also low while a memory
 BIST run is active, while a configuration packet waits for a free slot, and
-while the core reset is asserted.
+while the core reset is asserted. ``s_axis_tready`` can wait for
+``s_axis_tvalid``: a packet's first beat is taken two cycles after it is
+offered at the earliest.
 
 Candidate search
 ----------------
@@ -243,7 +253,7 @@ response is not OKAY (``rresp`` not 0) empties all four of its candidates.
 Reference window
 ~~~~~~~~~~~~~~~~
 
-A band width of ``B`` (``BAND_WIDTH``, 32) gives each candidate the window
+A band width of ``B`` (``BAND_WIDTH``, 36) gives each candidate the window
 ``r[0 .. W-1]`` with ``W = L + B - 1``, where ``r[n]`` is reference base
 ``cs + n``. Reference base ``g`` is in the byte at ``ref_base + floor(g/4)``,
 bits [2(g mod 4)+1 : 2(g mod 4)]. Only bases inside the reference can match.
@@ -354,8 +364,9 @@ An edit beat holds four 16-bit edits, edit ``k`` in bits [16k+15:16k]:
 [1:0] operation (1 SUB, 2 INS, 3 DEL), [3:2] base (0 for DEL), [10:4] query
 offset, [15:11] 0. Unused slots of the last edit beat are 0 and its
 ``tkeep`` marks the two bytes of each used slot. A record with no edits has
-no edit beat. The trailer beat holds the reference start position in [31:0]
-(two's complement), the number of edits in [47:32] and 0 in [63:48].
+no edit beat. The trailer beat holds the reference start position modulo
+2^32 in [31:0] (a negative start as two's complement), the number of edits
+in [47:32] and 0 in [63:48].
 
 A raw record (kinds 1 to 3) continues with ``ceil(L/32)`` base beats that
 carry the segment's bases packed as on the input. On the last base beat the
@@ -365,8 +376,10 @@ bases.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in every
-domain that it clears, and the clocks must run while it is held.
+Each reset is asserted asynchronously, and the clocks must run while it is
+held. ``core_rst_n`` and ``fabric_rst_n`` are released synchronously in every
+domain that they clear. ``trst_n`` is released asynchronously, as IEEE 1149.1
+assumes, with TMS held at 1.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +393,10 @@ domain that it clears, and the clocks must run while it is held.
        reset values) and the output stream. ``s_axis_tready`` and
        ``m_axis_tvalid`` go low at once. Reads already issued on the AXI4
        master are drained and their data dropped; new reads start only after
-       that
+       that. Reads queued before ``core_rst_n`` falls can still be issued for
+       up to 6 ``fabric_clk`` cycles (three ``core_clk`` cycles to the
+       bridge's down level, then its two-stage synchronizer), and they are
+       drained too
    * - ``fabric_rst_n``
      - 32 ``fabric_clk`` cycles
      - ``m_axi_arvalid`` and ``m_axi_rready`` go low at once. Reads in
@@ -403,6 +419,9 @@ Test access port
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its reset
 value is IDCODE, and Capture-IR loads 0101. Codes not listed select BYPASS.
+``trst_n`` clears the TAP directly, so TMS moves it from the first rising
+edge of ``tck`` after ``trst_n`` rises. Hold TMS at 1 while ``trst_n`` rises.
+Test-Logic-Reset, by ``trst_n`` or by TMS, clears MBIST_CTRL.
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +431,8 @@ value is IDCODE, and Capture-IR loads 0101. Codes not listed select BYPASS.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x15CE0001 (version 1, part 0x5CE0, manufacturer field set
-       by the integrator)
+     - 32 bits, 0x15CE0001 (version 1, part 0x5CE0, manufacturer field
+       [11:1] 0), fixed in the hardened block
    * - MBIST_CTRL
      - 1000
      - 8 bits, read and write: [0] run, [7:1] SRAM enable mask
@@ -446,8 +465,12 @@ applies, for a solid and then a checkerboard background ``P``:
 The four reads after each write fall on consecutive cycles, which exposes a
 dynamic read-destructive fault. For the checkerboard, bit ``b`` of word
 ``a`` is ``a[0] ^ b[0]`` in ``P``. Status shows busy, then done with pass or
-the failing SRAMs. It holds until run is cleared, which returns the SRAMs to
-function.
+the failing SRAMs. From run set, busy reads 1 until done, and
+``s_axis_tready`` stays low until run is cleared. A read whose last beat has
+not arrived does not hold the run off, and its other beats are taken once
+run is cleared. A run with an empty mask takes its full length and reports
+pass. The status holds until run is cleared, which clears it to 0 and
+returns the SRAMs to function.
 
 Shared resources
 ----------------

@@ -197,6 +197,13 @@ presented. Query element ``k`` (``k`` = 0 to ``L``) is presented in cycle
 ``k - 1``. Reference base ``n`` of a lane is presented in cycle
 ``2n + 3 - B`` on chain 0 and ``2n + 2 - B`` on chain 1.
 
+``disp_qvalid`` marks each query element. ``disp_start`` comes with element
+0 and ``disp_last`` with element ``L``. ``disp_chain``, with every element,
+names the candidate's reference chain, which alternates between a lane's
+candidates. ``disp_lane_en`` is read with ``disp_start``. A start may fall in
+either cycle parity. Each result is one ``res_valid`` cycle, in candidate
+order for each lane.
+
 Traceback
 ---------
 
@@ -400,15 +407,21 @@ Resets
 ------
 
 Resets are ``core_rst_n``, ``fabric_rst_n`` and ``trst_n``, active low. Each
-is asserted asynchronously and released synchronously in the domain that it
-clears, and the clocks run while it is held. ASAP7's scan flops have no
-reset pin, so flops reset through D, and only the reset synchronizers clear
-asynchronously. A reset synchronizer's output, asserted asynchronously,
+is asserted asynchronously, and the clocks run while it is held.
+``core_rst_n`` and ``fabric_rst_n`` are released synchronously in the domain
+that they clear. ``trst_n`` clears the TAP's flops directly and is released
+asynchronously, as IEEE 1149.1 assumes, so that TMS counts from the first
+rising edge of ``tck``: with TMS held at 1 during the release, every TAP
+flop's next value is its reset value. ASAP7's scan flops have no reset pin,
+so flops reset through D, and only the reset synchronizers and the TAP's
+flops clear asynchronously. A reset synchronizer's output, asserted asynchronously,
 forces the handshake outputs (``s_axis_tready``, ``m_axis_tvalid``,
 ``m_axi_arvalid``, ``m_axi_rready``) inactive at once, so no port accepts a
-transfer while the logic behind it is in reset. The logic itself takes a
-further synchronized copy, so that every flop of a domain sees the reset in
-the same cycle, on assertion and on release.
+transfer while the logic behind it is in reset. Only these four output
+gates take that level. The logic itself, the registers and clock gates that
+a handshake writes included, takes the ungated handshakes and a further
+synchronized copy of the reset, so that every flop of a domain sees the
+reset in the same cycle, on assertion and on release.
 
 The two domains never reset each other directly. When one resets alone, the
 other learns it through a synchronized level, stops using the FIFOs,

@@ -66,7 +66,7 @@ R019, which R026 and R033 measured again with the same figures.
 | Port budgets | 480, 455 and 625 ps | as specified, from the mean clock arrival; sign-off `sdc` and `slack` pass | R033 |
 | Clock insertion and skew (own script, extracted, SS) | reported | tile core_clk 143.5 ps mean, skew 6.4 ps; top core_clk 330.1 ps, 31.0 ps; fabric_clk 237.1 ps, 15.6 ps; tck 141.2 ps, 6.2 ps | tile R019, top R033 |
 | Tile cells (planned) | about 28,000 | 17,835 synthesized, 18,431 placed | R019 |
-| Top's own cells (planned) | about 88,000 (sign-off bar 176,000) | 87,730 synthesized, buffers and ties aside; 105,532 placed with the tree, repair and ECO buffers | R033 |
+| Top's own cells (planned) | about 18,000 | 87,730 synthesized, buffers and ties aside, and 105,532 placed with the tree, repair and ECO buffers: an overrun of the plan | R033 |
 | All cells, both levels | about 242,000 | 252,980 placed (8 tiles and the top) | R033 |
 | Tile utilization (over the L shape) | 58% | 58.17% routed | R019, `make ci-tile-floorplan` on the routed DEF |
 | Tile size | two bump pitches tall; goal 5,400 um2 | 66.96 x 80 um (5,356.8 um2), notch 16.74 x 20 um | R019 |
