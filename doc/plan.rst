@@ -125,11 +125,22 @@ window that would cross a 4 KB boundary is read as two bursts, and both
 hold a credit. Below about 56 bases per segment the read channel, not the
 lanes, sets the rate.
 
-Windows are realigned on the way in, so each takes five 64-bit words (160
-bases for the 139 needed). Each group has its own reference SRAM with three
-80-word slots (filling, scoring, traceback), 240 of its 256 words. A slot is
-freed after its traceback has read the best window. Each SRAM then sees 80
-writes and 85 reads per 248 cycles, 67% of its port.
+Windows are realigned on the way in. Each has five 64-bit words in its
+slot (160 bases, for the ``L + B - 1`` = 143 needed at 108 bases), and the
+realigner writes only the words up to the one that holds the last valid
+base, at most one a cycle: three words a window up to 61 bases a segment,
+four up to 93 and five above. Each group has its own reference SRAM with
+three 80-word slots (filling, scoring, traceback), 240 of its 256 words. A
+slot is freed after its traceback has read the best window. Each SRAM then
+sees 80 writes and 85 reads per 252 cycles at 108 bases, 66% of its port,
+and 64 writes and 69 reads per 186 cycles at 75 bases, 72%.
+
+Dispatch reads take a group's port in every other cycle for 32 cycles at a
+time, while the realigner makes about 0.8 words a cycle. Each group's write
+queue therefore holds eight words, two four-word windows, so that the
+realigner runs on through such a burst and into the other group's segment
+while this one drains. With two words, the realigner set the interval at
+75 bases to about 117 cycles, and with four it was 93.5.
 
 Scoring tile
 ------------

@@ -39,7 +39,10 @@ module rce_fetch_realign (
   output logic [1:0]        window_error
 );
 
-  localparam int QUEUE_DEPTH = 2;
+  // Each group's queue holds two 4-word windows, so the realigner can run on
+  // through a dispatch read burst, which takes every other port cycle for 32
+  // cycles, and on into the other group's segment while this one drains.
+  localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_INDEX = $clog2(QUEUE_DEPTH);
 
   typedef struct packed {
@@ -71,6 +74,8 @@ module rce_fetch_realign (
   logic               current_split;
   logic [1:0]         current_first;
   logic [1:0]         current_last;
+  logic [2:0]         current_end;
+  logic [7:0]         next_top;
   logic               active;
   logic [2:0]         beat;
   logic [7:0]         skew;
@@ -126,10 +131,10 @@ module rce_fetch_realign (
   assign all_popped = beat > {1'b0, current_last};
   assign word_ready = active & (skew[7:6] == 2'b00);
   assign emit = word_ready & queue_room[current_group];
-  assign finish = emit & (word == 3'd4);
+  assign finish = emit & (word == current_end);
   assign word_after = word + {2'b00, emit};
   assign skew_after = skew + (emit ? 8'd32 : 8'd0);
-  assign need_beat = active & (word_after <= 3'd4) & (skew_after[7:6] != 2'b00);
+  assign need_beat = active & ~finish & (skew_after[7:6] != 2'b00);
   assign beat_real = (beat >= {1'b0, current_first}) & (beat <= {1'b0, current_last});
   assign window_pop = fabric_ready & need_beat & beat_real & r_valid;
   assign shift = need_beat & (~beat_real | window_pop);
@@ -155,6 +160,11 @@ module rce_fetch_realign (
   assign retire = bucket_pop | window_last_pop | start_last_pop;
   assign retire_pair = (window_last_pop & current_split) | (start_last_pop & next.split);
 
+  // Stop at the word that holds the last valid base. Dispatch reads only
+  // the words that hold valid bases, and traceback masks the rest, so the
+  // words above are left as they are.
+  assign next_top = next.vhi - 8'd1;
+
   // window base address, slot * 80 + cand * 5
   assign start_base = {next.slot, 6'd0} + {2'b00, next.slot, 4'd0} + {2'b00, next.cand, 2'b00} + {4'd0, next.cand};
 
@@ -178,6 +188,7 @@ module rce_fetch_realign (
       current_split <= next.split;
       current_first <= next.beat_first;
       current_last  <= next.beat_last;
+      current_end   <= next_top[7:5];
       beat          <= start_shift ? 3'd1 : 3'd0;
       skew          <= {2'b00, next.offset} + (start_shift ? 8'd31 : 8'd95);
       word          <= '0;
@@ -238,7 +249,7 @@ module rce_fetch_realign (
 
   assign word_out.addr  = word_base;
   assign word_out.data  = funnel_shifted[63:0] & keep_bits;
-  assign word_out.last  = word == 3'd4;
+  assign word_out.last  = word == current_end;
   assign word_out.error = error;
   assign word_out.slot  = current_slot;
   assign word_out.cand  = current_cand;
