@@ -119,8 +119,10 @@ folder under ``tests/cases`` or the layout run that covers it.
        synchronizer, so some flops sample it and others do not
      - high
      - Inside the logic each reset level is synchronized on assertion and
-       release; only the port handshakes use the asynchronously asserted
-       level; the surviving side stops, clears its halves and acknowledges
+       release; only the four port handshake outputs use the
+       asynchronously asserted level, and the registers and clock gates
+       behind them take the ungated handshakes; the surviving side stops,
+       clears its halves and acknowledges
      - ``+test=all_resets`` and ``+test=core_reset``; the crossings check
        of the sign-off
    * - R2-3

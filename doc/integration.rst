@@ -291,8 +291,10 @@ Resets
 ------
 
 The three resets are asynchronous and active low. Each is asserted
-asynchronously and released synchronously in every domain that it clears,
-and its clocks must run while it is held. The minimum lengths and effects
+asynchronously, and its clocks must run while it is held. ``core_rst_n`` and
+``fabric_rst_n`` are released synchronously in every domain that they
+clear. ``trst_n`` clears the TAP directly and is released asynchronously,
+as IEEE 1149.1 assumes, so hold ``tms`` at 1 while it rises. The minimum lengths and effects
 are those of the Chapala-RCE interface, section "Resets".
 
 .. list-table::
