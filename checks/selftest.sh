@@ -224,7 +224,7 @@ fi
 echo "== unknown outputs after reset"
 if [ -n "$SIM_CHECK" ]; then
   XCHECK=(python3 $CHECKS/xcheck_reset.py --simulator "$SIM_CHECK" --design designs/rce_top.json
-          --model tb/sram/ICGx2_ASAP7_75t_L.sv --model tb/sram/fakeram7_64x256.sv --model tb/sram/fakeram_256x64.sv
+          --model tb/sram/AO22x1_ASAP7_75t_L.sv --model tb/sram/ICGx2_ASAP7_75t_L.sv --model tb/sram/fakeram7_64x256.sv --model tb/sram/fakeram_256x64.sv
           --model tb/sram/fakeram7_256x32.sv)
   expect PASS "" xcheck_rtl "${XCHECK[@]}" --work "$WORK/xcheck_good"
   # Drop the output stage's reset, so that its outputs start unknown
