@@ -400,3 +400,33 @@ the sign-off deck's markers in rules that stock blocks keep.
      - n/a
      - 0
      - 292.464 x 274.75 um
+   * - R039
+     - cc7a0fd, 7f7e842, 11d60f5
+     - top, bench checks and crossings on the synthesized netlist, before and after the RTL mends
+     - 75-base interval 118.83 -> 93.01 cycles; IDCODE from the first edge after trst_n 00000000 -> 15ce0001; crossings 1,964 unlisted -> pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R040
+     - 53a1a73 (tile), 134ed08 (top)
+     - both, ``make signoff`` (release 1.3)
+     - tile SIGNOFF PASS; top SIGNOFF OPEN on the two 'tool:' rows only
+     - +95.0 (top)
+     - 0
+     - +2.6 (top, FF)
+     - 2 (top)
+     - 0
+     - 292.464 x 275.02 um
+   * - R041
+     - 134ed08
+     - top, ``drc`` at seeds 2 to 12 on release 1.3's layout
+     - 420 of 840 windows drawn with R040's (50.0%), 324 of the spine's 360 (90.0%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 292.464 x 275.02 um

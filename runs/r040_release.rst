@@ -66,4 +66,10 @@ After the make, on the same build: ``make images``, ``make
 images-final``, ``make ir-maps TILE_RUN=R040 TOP_RUN=R040``, ``make
 ci-top-floorplan`` (pass) and ``make ci-slvt`` (pass: tile 0.10%, top
 1.98%, 2,388 of 260,233 cells overall, 0.92%), and ``make handoff
-RUN=R040``.
+RUN=R040``. The hand-off wrote 35 views with their checksums in
+``build/handoff/MANIFEST.csv``, and its stand-alone SDCs, read back, gave
+the sign-off's slack within 0.039 ps in all 15 mode and corner runs
+(``CHECK PASS handoff_timing``). Most views record a dirty tree: while
+they were written, the README, the run records, the pictures and the
+report excerpts were not yet committed; no file that a view is made from
+differed from its commit.
