@@ -458,6 +458,26 @@ it, so every segment has 16 candidates near its read and aligns.
     return case
 
 
+# Case short_segments_62: 124-base reads, cut into two segments of 62
+def case_short_segments_62():
+    case = Case("short_segments_62", 1016, """
+Peak load of 62-base segments, whose windows take four words each: 64 reads
+of 124 bases, each cut into two segments of 62, sampled from a 64k-base
+reference with about 1% substitutions (one or two a read). The index has
+2^20 buckets, so reads seldom share one. Every bucket that a segment
+touches holds four entries, the true place and others up to 8 bases from
+it, so every segment has 16 candidates near its read and aligns.
+""")
+    reference = case.add_reference(REF_HIGH, 65536)
+    case.configure(window=8, band_offset=16, threshold=30, index_log2=20, ref_length=65536,
+                   index_base=INDEX_MAIN, ref_base=REF_HIGH)
+    for _ in range(64):
+        start = case.rng.randrange(100, 65000)
+        bases, positions = case.sample(reference, start, 124, case.rng.randrange(1, 3))
+        case.index_read(case.send_read(bases), positions, spread=8)
+    return case
+
+
 # Case long_traceback: random reads realigned under the largest threshold
 def case_long_traceback():
     case = Case("long_traceback", 1015, """
@@ -885,6 +905,7 @@ CASES = {
     "window_before": case_window_before,
     "lane_diagonals": case_lane_diagonals,
     "short_segments": case_short_segments,
+    "short_segments_62": case_short_segments_62,
     "long_traceback": case_long_traceback,
 }
 
@@ -906,6 +927,9 @@ def check_coverage(name, stats):
         need(stats["full segments"] == 160, "16 candidates in every segment")
         need(stats["split windows"] == 0 and stats["windows past ref_length"] == 0, "whole windows in one burst")
     if name == "short_segments":
+        need(stats["records"] == 128 and kinds[0] == 128, "every record aligned")
+        need(stats["full segments"] == 128, "16 candidates in every segment")
+    if name == "short_segments_62":
         need(stats["records"] == 128 and kinds[0] == 128, "every record aligned")
         need(stats["full segments"] == 128, "16 candidates in every segment")
     if name == "long_traceback":

@@ -637,9 +637,10 @@ module rce_top_tb;
     $display("%s: record headers %0d to %0d: %0d core cycles, %0.2f a segment", name, first, last, span, mean);
   endtask
 
-  // Second phase of the workload: 150-base reads cut 75 + 75, with ARREADY
-  // held high. The groups alternate, so records come (2 x 75 + B) / 2 apart.
-  task automatic test_short_segments();
+  // Later phases of the workload: reads cut into two segments of L bases
+  // (75, then 62, whose windows take four words each), with ARREADY held
+  // high. The groups alternate, so records come (2L + B) / 2 apart.
+  task automatic test_short_segments(string name, string figure, int length);
     real mean;
     real limit;
 
@@ -647,12 +648,12 @@ module rce_top_tb;
     u_slave.configure(64, 0, 0, 256, seed);
     u_driver.configure(0, seed);
     u_monitor.configure(0, 1, seed);
-    run_next_case("short_segments");
-    steady_interval("short_segments", 24, 104, mean);
-    $display("FIGURE short_segment_cycles %0.2f", mean);
-    limit = real'(2 * 75 + rce_pkg::BAND_WIDTH) / 2.0 + 0.5;
+    run_next_case(name);
+    steady_interval(name, 24, 104, mean);
+    $display("FIGURE %s %0.2f", figure, mean);
+    limit = real'(2 * length + rce_pkg::BAND_WIDTH) / 2.0 + 0.5;
     if (mean > limit) begin
-      miss($sformatf("short_segments: %0.2f core cycles a segment, the limit is %0.2f", mean, limit));
+      miss($sformatf("%s: %0.2f core cycles a segment, the limit is %0.2f", name, mean, limit));
     end
   endtask
 
@@ -1042,7 +1043,8 @@ module rce_top_tb;
     case (test_name)
       "workload": begin
         test_workload();
-        test_short_segments();
+        test_short_segments("short_segments", "short_segment_cycles", 75);
+        test_short_segments("short_segments_62", "short_segment_62_cycles", 62);
       end
       "long_traceback": test_long_traceback();
       "peak": test_peak();
