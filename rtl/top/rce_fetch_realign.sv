@@ -39,10 +39,10 @@ module rce_fetch_realign (
   output logic [1:0]        window_error
 );
 
-  // Each group's queue holds two 4-word windows, so the realigner can run on
-  // through a dispatch read burst, which takes every other port cycle for 32
-  // cycles, and on into the other group's segment while this one drains.
-  localparam int QUEUE_DEPTH = 8;
+  // Each group's queue holds sixteen words, so that the realigner runs on
+  // through a dispatch read burst, which takes every other port cycle for
+  // 32 cycles, and on into the other group's segment while this one drains.
+  localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_INDEX = $clog2(QUEUE_DEPTH);
 
   typedef struct packed {
@@ -89,6 +89,9 @@ module rce_fetch_realign (
   logic               error;
   logic [127:0]       previous_beat;
   logic [127:0]       current_beat;
+  logic [127:0]       ahead_beat;
+  logic               ahead_valid;
+  logic               ahead_error;
 
   logic               all_popped;
   logic               word_ready;
@@ -107,6 +110,12 @@ module rce_fetch_realign (
   logic               window_last_pop;
   logic               start_last_pop;
   logic               abandon;
+  logic               ahead_want;
+  logic               ahead_pop;
+  logic               second_real;
+  logic               start_ahead;
+  logic               ahead_second_pop;
+  logic               ahead_last;
 
   logic [189:0]       funnel_source;
   logic [189:0]       funnel_shifted;
@@ -148,17 +157,30 @@ module rce_fetch_realign (
   assign read_free = ~active | all_popped;
   assign bucket_pop = fabric_ready & next_valid & ~next.kind & read_free & r_valid;
 
-  // start the next window in the cycle the last word leaves
-  assign start = fabric_ready & next_valid & next.kind & (~active | finish);
-  assign start_real = next.beat_first == 2'd0;
-  assign start_pop = start & start_real & r_valid;
-  assign start_shift = start & (~start_real | r_valid);
-  assign start_last_pop = start_pop & (next.beat_last == 2'd0);
+  // A window whose first word starts past base 32 of its first beat needs
+  // two beats before that word. Its first beat is taken ahead, while the
+  // window before it writes its last words, and the second beat in the
+  // cycle it starts, so that its first word follows the last one before.
+  assign ahead_want = next_valid & next.kind & (next.beat_first == 2'd0) & (next.offset > 6'd32);
+  assign ahead_pop = fabric_ready & ahead_want & ~ahead_valid & active & all_popped & ~finish & r_valid;
+  assign second_real = next.beat_last != 2'd0;
 
-  assign r_ready = window_pop | bucket_pop | start_pop;
+  // start the next window in the cycle the last word leaves, and one with
+  // its first beat taken ahead once its second beat is in
+  assign start = fabric_ready & next_valid & next.kind & (~active | finish)
+               & (~ahead_valid | ~second_real | r_valid);
+  assign start_ahead = start & ahead_valid;
+  assign start_real = next.beat_first == 2'd0;
+  assign start_pop = start & ~ahead_valid & start_real & r_valid;
+  assign start_shift = start & ~ahead_valid & (~start_real | r_valid);
+  assign start_last_pop = start_pop & (next.beat_last == 2'd0);
+  assign ahead_second_pop = start_ahead & second_real;
+  assign ahead_last = start_ahead & (next.beat_last[1] == 1'b0);
+
+  assign r_ready = window_pop | bucket_pop | start_pop | ahead_pop | ahead_second_pop;
   assign next_take = bucket_pop | start;
-  assign retire = bucket_pop | window_last_pop | start_last_pop;
-  assign retire_pair = (window_last_pop & current_split) | (start_last_pop & next.split);
+  assign retire = bucket_pop | window_last_pop | start_last_pop | ahead_last;
+  assign retire_pair = (window_last_pop & current_split) | ((start_last_pop | ahead_last) & next.split);
 
   // Stop at the word that holds the last valid base. Dispatch reads only
   // the words that hold valid bases, and traceback masks the rest, so the
@@ -189,13 +211,15 @@ module rce_fetch_realign (
       current_first <= next.beat_first;
       current_last  <= next.beat_last;
       current_end   <= next_top[7:5];
-      beat          <= start_shift ? 3'd1 : 3'd0;
-      skew          <= {2'b00, next.offset} + (start_shift ? 8'd31 : 8'd95);
+      beat          <= start_ahead ? 3'd2 : (start_shift ? 3'd1 : 3'd0);
+      skew          <= start_ahead ? {2'b00, next.offset} - 8'd33
+                                   : {2'b00, next.offset} + (start_shift ? 8'd31 : 8'd95);
       word          <= '0;
       low_edge      <= $signed({1'b0, next.vlo});
       high_edge     <= $signed({1'b0, next.vhi});
       word_base     <= start_base;
-      error         <= start_pop & (r_resp != 2'b00);
+      error         <= start_ahead ? ahead_error | (ahead_second_pop & (r_resp != 2'b00))
+                                   : start_pop & (r_resp != 2'b00);
     end else if (active) begin
       beat <= beat + {2'b00, shift};
       skew <= skew_after - (shift ? 8'd64 : 8'd0);
@@ -211,14 +235,43 @@ module rce_fetch_realign (
     end
   end
 
+  // the next window's first beat, taken ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_valid <= 1'b0;
+    end else if (!fabric_ready) begin
+      ahead_valid <= 1'b0;
+    end else if (ahead_pop) begin
+      ahead_valid <= 1'b1;
+    end else if (start) begin
+      ahead_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_pop) begin
+      ahead_error <= r_resp != 2'b00;
+    end
+  end
+
+  rce_fetch_bank #(
+    .WIDTH (128)
+  ) u_ahead (
+    .clk         (clk),
+    .enable      (ahead_pop),
+    .test_enable (scan_en),
+    .d           (r_data),
+    .q           (ahead_beat)
+  );
+
   // keep the last two beats
   rce_fetch_bank #(
     .WIDTH (128)
   ) u_previous (
     .clk         (clk),
-    .enable      (shift | start_shift),
+    .enable      (shift | start_shift | start_ahead),
     .test_enable (scan_en),
-    .d           (current_beat),
+    .d           (start_ahead ? ahead_beat : current_beat),
     .q           (previous_beat)
   );
 
@@ -226,7 +279,7 @@ module rce_fetch_realign (
     .WIDTH (128)
   ) u_current (
     .clk         (clk),
-    .enable      (window_pop | start_pop),
+    .enable      (window_pop | start_pop | ahead_second_pop),
     .test_enable (scan_en),
     .d           (r_data),
     .q           (current_beat)
@@ -314,7 +367,9 @@ module rce_fetch_realign (
 
   // A burst ends exactly where the descriptors say it does.
   always_ff @(posedge clk) begin
-    if (rst_n && (bucket_pop || window_last_pop || start_last_pop)) begin
+    if (rst_n && (bucket_pop || window_last_pop || start_last_pop
+                  || (ahead_pop && next.beat_last == 2'd0)
+                  || (ahead_second_pop && next.beat_last == 2'd1))) begin
       assert (r_last);
     end
   end

@@ -103,13 +103,20 @@ module rce_traceback_load
       slot_free_valid <= 1'b0;
       case (state)
         IDLE: begin
+          // The reference slot is released with the accept. Fetch can
+          // assign it from the next cycle, but its writes reach the SRAM
+          // only when the port has no traceback read: rr_req rises with the
+          // release and stays high until the last word of the best window
+          // is granted, so every word is read before it is written.
+          if (accept) begin
+            slot_free_valid <= 1'b1;
+          end
           if (accept & (bs_kind == KIND_ALIGNED)) begin
             state <= FETCH;
             pr_req <= 1'b1;
             rr_req <= 1'b1;
           end else if (accept) begin
             state <= READY;
-            slot_free_valid <= 1'b1;
           end
         end
         FETCH: begin
@@ -121,7 +128,6 @@ module rce_traceback_load
           end
           if (query_loaded & (words == 3'(REF_WORDS_PER_CAND))) begin
             state <= ALIGN;
-            slot_free_valid <= 1'b1;
           end
         end
         ALIGN: begin
@@ -138,6 +144,14 @@ module rce_traceback_load
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The slot's release relies on the read request holding the port until
+  // the last word is granted.
+  always_ff @(posedge clk) begin
+    if (rst_n && (state == FETCH) && (grants < 3'(REF_WORDS_PER_CAND))) begin
+      assert (rr_req);
     end
   end
 
