@@ -287,8 +287,9 @@ The segment is aligned further only if that score is at most ``threshold``.
 
 When segments of ``L`` bases arrive back to back, the output is never
 stalled and reads are answered within 64 ``fabric_clk`` cycles, records come
-``(2L + B)/2`` ``core_clk`` cycles apart on average: 126 at 108 bases and 93
-at 75. Below about 56 bases a segment the read channel sets the rate, and
+``(2L + B)/2`` ``core_clk`` cycles apart on average: 126 at 108 bases, 93
+at 75 and 80 at 62. Below about 56 bases a segment the read channel sets the
+rate, and
 long traceback paths slow it too (about 163 cycles at 108 bases with 54
 edits a segment).
 

@@ -122,8 +122,9 @@ crossing and pin registers, one segment's 20 bursts hold about 1,450
 credit-cycles, which 16 credits would serve only in 90.5 fabric cycles,
 above the 90 available. The unit therefore allows 32 outstanding bursts. A
 window that would cross a 4 KB boundary is read as two bursts, and both
-hold a credit. Below about 56 bases per segment the read channel, not the
-lanes, sets the rate.
+hold a credit. Below about 56 bases per segment the 32 outstanding bursts
+over the read latency, not the lanes, set the rate, at about 71 to 73
+cycles a segment (whole reads of 40 to 54 bases).
 
 Windows are realigned on the way in. Each has five 64-bit words in its
 slot (160 bases, for the ``L + B - 1`` = 143 needed at 108 bases), and the
@@ -131,16 +132,29 @@ realigner writes only the words up to the one that holds the last valid
 base, at most one a cycle: three words a window up to 61 bases a segment,
 four up to 93 and five above. Each group has its own reference SRAM with
 three 80-word slots (filling, scoring, traceback), 240 of its 256 words. A
-slot is freed after its traceback has read the best window. Each SRAM then
+slot is freed when traceback accepts the segment's best candidate. Its
+reads of the best window outrank the window writes on the port and hold it
+from that cycle until the last word is granted, so the next segment's
+writes cannot reach the slot before then. A slot is held from its
+assignment through the fill, about 224 cycles at 62 bases, the dispatch's
+launch, ``B + 34`` cycles ahead of the lanes' cycle 0, and scoring,
+together ``2L + 105`` cycles, and the select, 27 cycles: about 480 cycles
+at 62 bases, the 3 x 160 cycles that three slots give a group at
+``(2L + B)/2``, so at 62 and 63 bases the slots hold the rate to the
+lanes' with nothing to spare (run R042). Each SRAM then
 sees 80 writes and 85 reads per 252 cycles at 108 bases, 66% of its port,
 and 64 writes and 69 reads per 186 cycles at 75 bases, 72%.
 
 Dispatch reads take a group's port in every other cycle for 32 cycles at a
-time, while the realigner makes about 0.8 words a cycle. Each group's write
-queue therefore holds eight words, two four-word windows, so that the
-realigner runs on through such a burst and into the other group's segment
-while this one drains. With two words, the realigner set the interval at
-75 bases to about 117 cycles, and with four it was 93.5.
+time. A segment of 62 bases needs 16 four-word windows, 64 words, in its
+80 cycles, so the realigner must write about 0.8 words a cycle. It writes
+at most one a cycle, and takes the first beat of a window whose first word
+spans two beats while the window before writes its last words, so that
+windows follow without a gap. Each group's write queue holds 16 words, so
+that the realigner runs on through a whole dispatch burst, 16 reads, and
+into the other group's segment while this one drains. At 62 bases the
+realigner then writes 0.80 words a cycle and is busy in 95% of the cycles
+(run R042).
 
 Scoring tile
 ------------
