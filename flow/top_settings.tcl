@@ -77,8 +77,14 @@ set drop_budget_pct 1.9
 set power_density 1.5
 set rail_width 0.018
 set m7_strap {width 0.544 pitch 5.12 spacing 2.016 offset 1.0}
-# Long M8 straps of 1 um or wider need 1 um to the next one.
-set m8_strap {width 1.6 pitch 5.2 spacing 1.0 offset 2.0}
+# Long M8 straps of 1 um or wider need 1 um to the next one, and the deck
+# allows M8 no wider than 2 um. The M8 straps carry the current of the
+# spine's ends to the outermost VSS columns, 72 um from the west end and
+# 61 um from the east end. At 1.6 um on a 5.2 um pitch, with the
+# realigner's 16-word queues, the sign-off's VSS drop was 1.961% at the
+# west end; at 2 um on a 6 um pitch, 62% to 67% of the height in M8, the
+# flow's own estimate with the sign-off's power fell by 4.5% (run R043).
+set m8_strap {width 2.0 pitch 6.0 spacing 1.0 offset 2.0}
 # Each bump column has three M9 straps under its 16 um pads, so that a bump
 # feeds them over most of its width. The deck allows M9 no wider than 2 um,
 # and the grid builder drops a strap set 3 um from its neighbour.
