@@ -153,8 +153,11 @@ if {[info exists ::env(TOP_SPINE_HEIGHT)] && $::env(TOP_SPINE_HEIGHT) ne ""} {
 }
 
 # Keep the die within its area goal
-# Rounding up to whole rows can add a row beyond the goal. The spine then
-# loses that row and the top's row use rises by a fraction of a point.
+# A spine that the cells would grow, or that rounding up to whole rows
+# would take, beyond the goal keeps the goal's height instead, and the
+# top's row use rises over spine_utilization_max: by a fraction of a point
+# for a row, and to 61.4% for the 121.23 um that the cells of release 1.4
+# asked for.
 set spine_max [expr {floor(($die_area_max / [to_um $die_width] - 2 * [to_um $tile_height]) / [to_um $row_height] + 1e-9) * [to_um $row_height]}]
 if {$spine > $spine_max} {
   set spine [to_um [to_dbu $spine_max]]
