@@ -60,9 +60,13 @@ stage for that tile. The spine holds the top's logic and the SRAMs.
    * - Spine height ``S``
      - The larger of 60 um and the height whose rows hold the top's cells
        at 58% use, with the SRAMs and their halo taken out and the notch
-       rows added, rounded up to the 0.27 um row
+       rows added, rounded up to the 0.27 um row, but no taller than keeps
+       the die within its area goal. In run |RUN| the cells ask for
+       121.23 um, so the spine keeps the goal's height with its rows
+       61.4% used
      - ``spine_height`` 60.0 um, ``spine_utilization_max`` 0.58,
-       ``sram_halo`` 1.0 um, ``edge_margin`` 0.54 um
+       ``die_area_max`` 80,500 um2, ``sram_halo`` 1.0 um,
+       ``edge_margin`` 0.54 um
      - |SPINE_H|
    * - Die width
      - ``4W + 3(P - W)``
@@ -192,7 +196,7 @@ is built from these layers, from the bumps down.
        column
      - ``m9_straps``, ``m9_strap_width``, ``m9_strap_pitch``
    * - M8
-     - 1.6 um wide at a 5.2 um pitch, across the M9 straps
+     - 2.0 um wide at a 6.0 um pitch, across the M9 straps
      - ``m8_strap``
    * - M7
      - 0.544 um wide at a 5.12 um pitch over the whole block, tiles
@@ -456,7 +460,7 @@ it.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x15CE0001 in the hardened netlist
+     - 32 bits, 0x15CE0001, fixed in the block
    * - MBIST_CTRL
      - 1000
      - 8 bits, read and write. [0] run, [7:1] SRAM enable mask
@@ -586,7 +590,7 @@ The sign-off of run |RUN| ends SIGNOFF OPEN. Every check passes except
 two, which fail only on rows of ``signoff/pending``, so the block is not
 signed off. Both rows start with 'tool:' because the sign-off's checks
 judge each tile by its bounding box, not by its L outline. The pending
-list also holds the top's global routing overflow (23 gcell edges over the
+list also holds the top's global routing overflow (|GRT_OVERFLOW| over the
 router's reserve, none over the free tracks), which no sign-off check
 judges.
 
@@ -623,27 +627,24 @@ The block has these other limits:
   die.
 - The hold margin is thin, |HOLD_WNS| at FF in the sign-off and in the
   flat timing. Worst setup is |SETUP_WNS|.
-- The top's VSS drop, |IR_TOP_VSS|, leaves 0.5 mV of its 1.9% share, at
-  the spine's west end. Keep the grid and the bump pattern as
+- The top's VSS drop, |IR_TOP_VSS|, leaves |IR_VSS_MARGIN| of its 1.9%
+  share, at the spine's west end. Keep the grid and the bump pattern as
   they are, and judge any change with the sign-off's IR check.
 - No mode has ``test_mode`` at 1 with ``scan_en`` at 0, so scan capture
   with the reset synchronizers bypassed is not timed.
-- The interface leaves the IDCODE's manufacturer field to you, but the
-  hardened netlist fixes the whole IDCODE at 0x15CE0001, with the field
-  [11:1] at 0.
 
-.. |RUN| replace:: R033
-.. |TILE_RUN| replace:: R033
+.. |RUN| replace:: R044
+.. |TILE_RUN| replace:: R043
 .. |TILE_W| replace:: 66.96 um
 .. |NOTCH_W| replace:: 16.74 um
 .. |TILE_PITCH| replace:: 75.168 um
 .. |CHANNEL| replace:: 8.208 um
-.. |SPINE_H| replace:: 114.75 um
+.. |SPINE_H| replace:: 115.02 um
 .. |DIE_W| replace:: 292.464 um
-.. |DIE_H| replace:: 274.75 um
-.. |DIE_AREA| replace:: 80,354 um2
-.. |NORTH_Y| replace:: 194.75 um
-.. |SPINE_Y| replace:: 80 to 194.75 um
+.. |DIE_H| replace:: 275.02 um
+.. |DIE_AREA| replace:: 80,433 um2
+.. |NORTH_Y| replace:: 195.02 um
+.. |SPINE_Y| replace:: 80 to 195.02 um
 .. |TAP_X| replace:: 66.96 to 75.168 um
 .. |CLOCK_X| replace:: 142.128 to 150.336 um
 .. |AXI_X| replace:: 217.296 to 225.504 um
@@ -651,23 +652,25 @@ The block has these other limits:
 .. |BUMP_ROWS| replace:: 7
 .. |BUMPS| replace:: 49, 28 VDD and 21 VSS
 .. |BUMP_X| replace:: 31.732 to 271.732 um
-.. |BUMP_Y| replace:: 17.375 to 257.375 um
+.. |BUMP_Y| replace:: 17.51 to 257.51 um
 .. |SOURCE_POINTS| replace:: 735
 .. |IR_TILE_VDD| replace:: 0.161%
 .. |IR_TILE_VSS| replace:: 0.169%
-.. |IR_TOP_VDD| replace:: 1.35%
-.. |IR_TOP_VSS| replace:: 1.83%
-.. |IR_PLACEMENT| replace:: 1.55% (the mirrored u_tile4, VSS; u_tile0 1.54%)
-.. |IR_BOUND| replace:: 1.90% on VDD and 2.50% on VSS
-.. |POWER_TOP| replace:: 164.34 mW
+.. |IR_TOP_VDD| replace:: 1.30%
+.. |IR_TOP_VSS| replace:: 1.886%
+.. |IR_PLACEMENT| replace:: 1.54% (VSS, at u_tile0 and the mirrored u_tile4)
+.. |IR_BOUND| replace:: 1.84% on VDD and 2.57% on VSS
+.. |POWER_TOP| replace:: 164.50 mW
 .. |POWER_TILE| replace:: 9.459 mW
-.. |CORE_CLOCK| replace:: 330.1 ps, 31.0 ps
-.. |FABRIC_CLOCK| replace:: 237.1 ps, 15.6 ps
-.. |TCK_CLOCK| replace:: 141.2 ps, 6.2 ps
+.. |CORE_CLOCK| replace:: 332.8 ps, 34.1 ps
+.. |FABRIC_CLOCK| replace:: 258.3 ps, 8.8 ps
+.. |TCK_CLOCK| replace:: 210.6 ps, 18.5 ps
 .. |TILE_CHAIN| replace:: 299 flops
-.. |TOP_CHAIN| replace:: 364 flops
+.. |TOP_CHAIN| replace:: 392 flops
 .. |PLACEMENT_FLAGS| replace:: 8 and 8
-.. |MACRO_OVERLAPS| replace:: 78,243
+.. |MACRO_OVERLAPS| replace:: 78,287
 .. |DRC_WINDOWS| replace:: 168 of the 840
-.. |HOLD_WNS| replace:: +2.5 ps
-.. |SETUP_WNS| replace:: +98.3 ps
+.. |HOLD_WNS| replace:: +2.9 ps
+.. |SETUP_WNS| replace:: +52.9 ps
+.. |GRT_OVERFLOW| replace:: 2 gcell edges
+.. |IR_VSS_MARGIN| replace:: 0.10 mV
