@@ -498,8 +498,12 @@ Shared resources
      - Window write (fetch), base read (dispatch), best-window read
        (traceback)
      - Each slot is written only while it is filling and read only after
-       it is full, so the order is free. Dispatch reads win so that no lane
-       waits
+       it is full, so the order is free, with one exception: the slot is
+       released when traceback accepts its best candidate, before the best
+       window is read. Traceback's reads win over the window writes, and
+       its request holds from the release until the last word is granted,
+       so every word is read before the next segment's writes reach it.
+       Dispatch reads win over both, so that no lane waits
    * - Configuration slots
      - A configuration packet against segments in flight
      - A packet never changes a segment already accepted. It waits for a
