@@ -430,3 +430,33 @@ the sign-off deck's markers in rules that stock blocks keep.
      - n/a
      - 0
      - 292.464 x 275.02 um
+   * - R042
+     - b7c47a9, bca3c61
+     - top, bench on the RTL before and after the segment-interval mend, with probes of the realigner and the reference slots
+     - 62-base interval 89.64 -> 80.10 cycles; 75 and 108 bases unchanged (93.01, 126)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R043
+     - 19835b5
+     - both, ``make top``, the sign-off of each level (first layout of release 1.4)
+     - tile SIGNOFF PASS; top SIGNOFF FAIL on IR (VSS 1.961%)
+     - +87.7 (top)
+     - 0
+     - +2.2 (top, FF)
+     - 0 (top; 1 after repair)
+     - 0
+     - 292.464 x 275.02 um
+   * - R044
+     - abef1a3
+     - top, ``make top``, its sign-off and the routed checks (release 1.4)
+     - top SIGNOFF OPEN on the two 'tool:' rows only
+     - +52.9 (top)
+     - 0
+     - +2.9 (top, FF)
+     - 2 (top)
+     - 0
+     - 292.464 x 275.02 um
