@@ -691,6 +691,38 @@ candidates). Error responses are set on bucket words and on window words.
     return case
 
 
+# Case ahead_errors: error responses on the first beat of windows whose first
+# word spans two beats
+def case_ahead_errors():
+    case = Case("ahead_errors", 1017, """
+32 reads of 108 bases, back to back, each with 16 candidates: its own place
+and 15 others, all of whose windows start 36 to 60 bases into a 64-base
+beat, so that the realigner takes their first beat ahead of the window
+before. The first beat of the own window of every other read, and of two
+other windows of each read, returns an error response, so that those
+candidates are empty and those reads are not aligned at their place.
+""")
+    reference = case.add_reference(REF_MAIN, 65536)
+    case.clear_index(INDEX_MAIN, 12)
+    case.configure(ref_length=65536, index_base=INDEX_MAIN, ref_base=REF_MAIN)
+    band_offset = case.config.band_offset
+    for n in range(32):
+        picks = []
+
+        def chosen(p):
+            cs = 64 * case.rng.randrange(100, 1000) + case.rng.randrange(36, 61)
+            picks.append(cs)
+            return cs + p + band_offset
+        # the own window starts band_offset bases before the read
+        own = 64 * case.rng.randrange(100, 1000) + case.rng.randrange(36, 61)
+        bases, positions = case.sample(reference, own + band_offset, 108, case.rng.randrange(2))
+        case.index_read(case.send_read(bases), positions, others=chosen)
+        errors = case.rng.sample(picks, 2) + ([own] if n % 2 else [])
+        for cs in errors:
+            case.errors.add((REF_MAIN + cs // 4) >> 4)
+    return case
+
+
 # Case indel_edge: a deletion that fails traceback and indels at the band edges
 def case_indel_edge():
     case = Case("indel_edge", 1006, """
@@ -903,6 +935,7 @@ CASES = {
     "reset_b": case_reset_b,
     "lane_slots": case_lane_slots,
     "window_before": case_window_before,
+    "ahead_errors": case_ahead_errors,
     "lane_diagonals": case_lane_diagonals,
     "short_segments": case_short_segments,
     "short_segments_62": case_short_segments_62,
@@ -954,6 +987,9 @@ def check_coverage(name, stats):
     if name == "lane_slots":
         need(stats["candidates"] == stats["records"], "one candidate in every segment")
         need(kinds[0] == 32 and kinds[2] == 64, "32 aligned and 64 raw records")
+    if name == "ahead_errors":
+        need(stats["empty"].get("window error", 0) >= 48, "window errors")
+        need(kinds[0] >= 8 and kinds[2] >= 16, "aligned and raw records")
     if name == "window_before":
         need(kinds[0] == stats["records"] == 8, "8 aligned records")
     if name == "lane_diagonals":

@@ -1057,6 +1057,7 @@ module rce_top_tb;
       "ends": begin
         test_plain("ref_ends_errors", 64, 0, 0, 0, 5, 2);
         run_next_case("window_before");
+        run_next_case("ahead_errors");
         test_plain("page_ends", 64, 10, 10, 0, 0, 1);
       end
       "indel": begin
