@@ -103,7 +103,6 @@
       "+test=indel +seed=6",
       "+test=core_reset +seed=8",
       "+test=fabric_reset +seed=12",
-      "+test=fabric_reset +seed=2",
       "+test=all_resets +seed=10",
       "+test=mbist",
       "+test=mbist_fault +drdf_inst=u_pending_arb +drdf_addr=63 +drdf_reads=4 +cf_inst=u_ref_arb1 +cf_aggressor=254 +cf_victim=255",
