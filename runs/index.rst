@@ -460,3 +460,23 @@ the sign-off deck's markers in rules that stock blocks keep.
      - 2 (top)
      - 0
      - 292.464 x 275.02 um
+   * - R045
+     - abef1a3
+     - top, ``drc`` at seeds 2, 3 and 5 to 11 on release 1.4's layout
+     - 406 of 840 windows drawn with R044's (48.3%), 323 of the spine's 360 (89.7%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 292.464 x 275.02 um
+   * - R046
+     - 0819b35, 4dee0e1
+     - top, bench cases for the realigner's look-ahead beat; function checks and gatesim
+     - ahead_errors in the ends run, fabric reset at seed 2 outside the list; bench 17 of 17, mutants 29 of 30 and 20 of 20, gatesim 26 of 26
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
