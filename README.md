@@ -22,8 +22,10 @@ levels after placement, and the IR maps of both levels; `make images`,
 
 ## Status
 
-Release 1.4 is commit `abef1a3`, with the RTL frozen at commit `bca3c61`;
-a later commit changes only a comment of the floorplan script. Segments
+Release 1.4 is commit `4dee0e1`, with the RTL frozen at commit `bca3c61`
+and the layout's inputs those of commit `abef1a3`: the commits between
+change a comment of the floorplan script and add bench cases for the
+realigner's look-ahead beat (run R046). Segments
 of 62 to 71 bases, whose windows take four words, follow the lanes'
 interval: the realigner takes a window's first beat ahead, each group's
 write queue holds 16 words, and traceback releases a reference slot when
@@ -78,7 +80,7 @@ run was not measured again.
 | Die | goal 80,500 um2 | 292.464 x 275.02 um (80,433 um2), spine 115.02 um | R044 |
 | Channels between tiles | at most 10 um | 8.208 um | R019 |
 | Routing | no overflow, no DRC | tile: 0 overflow, 0 markers; top: 0 router markers, 2 gcell edges over the 25% reserve, none over the free tracks (open) | tile R019, top R044 |
-| DRC | no error beyond a stock block's | 0 at both levels; on release 1.3's top, draws at twelve seeds cover 420 of its 840 windows (50.0%), 324 of the spine's 360 (90.0%) (open); the tile's draws at nine seeds cover all 54 of its windows that hold its layout | R040, R041, R031 |
+| DRC | no error beyond a stock block's | 0 at both levels; on release 1.4's top, draws at ten seeds cover 406 of its 840 windows (48.3%), 323 of the spine's 360 (89.7%) (open); the tile's draws at nine seeds cover all 54 of its windows that hold its layout | R044, R045, R031 |
 | SLVT share | at most 25% of cells | tile 0.10%, top 1.60%, overall 0.76% | R044, `make ci-slvt` |
 | Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 392; all shift (own simulation) | R044 |
 | Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.459 mW (its own bench); top 164.50 mW with the tiles (estimate: SRAM power assumed) | tile R019, top R044 |
@@ -124,8 +126,9 @@ Two of them are limits of the sign-off command (rows whose reason starts
 with 'tool:'): its placement and macros checks judge each tile by its
 bounding box, and so count the top's notch cells, which the L-shaped tile
 leaves room for, as overlaps (8 and 8 findings, and 78,287 overlaps, in
-R044, with the sign-off command at version 1.6d). The project's outline check (`flow/top_check_outline.py`, and
-`checks/floorplan_targets.py --level rce_top`) stands in for them: every
+R044, with the sign-off command at version 1.6d). The project's outline
+check (`flow/top_check_outline.py`, and `checks/floorplan_targets.py
+--level rce_top`) stands in for them: every
 notch stage lies in its own notch and no other top cell lies inside a
 tile's L outline.
 
@@ -169,8 +172,9 @@ Open items and known weaknesses:
   draws of 62-base reads the interval is 80.10 to 80.37 cycles, against
   80 for the lanes and the bench's limit of 80.5 (run R042). By
   reasoning, not measured here: a read latency over 64 fabric cycles
-  lengthens the fill, and with it the interval there. Below about 56 bases the 32 outstanding bursts set
-  the rate, at 71 to 73 cycles a segment.
+  lengthens the fill, and with it the interval there. Below about 56
+  bases the 32 outstanding bursts set the rate, at 71 to 73 cycles a
+  segment.
 - The top's cells ask for a 121.23 um spine at the plan's 58% row use;
   the floorplan keeps the die within its 80,500 um2 goal, so the spine
   stays at 115.02 um and its rows are 61.4% used (run R044).
@@ -180,16 +184,16 @@ Open items and known weaknesses:
   is the specification's estimate, counted on top of their Liberty power,
   so the top's power and drops are high estimates.
 - The sign-off's DRC samples 168 of the top's 840 windows a run.
-  On release 1.3's layout, twelve draws (R040's own and seeds 2 to 12)
-  cover 420 windows (50.0%), with 0 markers in judged rules (runs R040,
-  R041): 324 of the spine's 360 (90.0%), where the top's own cells
-  stand, and 96 of the 480 in the tile rows, whose tiles are drawn at
-  their own level. The other 420 windows are not drawn, and each new
-  draw adds fewer (5 at seed 12).
-  The release 1.2 draws (50.1%, runs R033, R038) no longer stand for
-  the new placement and routing. The tile's own layout, unchanged, was
-  drawn at its level at nine seeds: all 54 of its 56 windows that hold it
-  (the other two lie wholly in the notch), 0 judged markers (run R031).
+  On release 1.4's layout, ten draws (R044's own and seeds 2, 3 and 5 to
+  11) cover 406 windows (48.3%), with 0 markers in judged rules (runs
+  R044, R045): 323 of the spine's 360 (89.7%), where the top's own cells
+  stand, and 83 of the 480 in the tile rows, whose tiles are drawn at
+  their own level. The other 434 windows are not drawn, and each new draw
+  adds fewer (7 at seed 9). The release 1.3 draws (runs R040, R041) no
+  longer stand for the new placement, routing and M8 straps. The tile's
+  own layout, unchanged, was drawn at its level at nine seeds: all 54 of
+  its 56 windows that hold it (the other two lie wholly in the notch), 0
+  judged markers (run R031).
 - The placement and macros checks were run again at version 1.6d of the
   sign-off command on the layouts of releases 1.2, 1.3 and 1.4 (runs
   R033, R040, R044): the same findings, so both 'tool:' rows stay.
@@ -208,6 +212,11 @@ Open items and known weaknesses:
   the SRAM's port from that cycle to the last grant; an assertion in
   `rce_traceback_load` checks that the read request holds until then,
   in simulation only.
+- The sign-off's bench list holds at most 12 runs, and has 12. A fabric
+  reset that lands while the realigner holds a look-ahead beat is run
+  outside it, as `+test=fabric_reset +seed=2`, which passes on the RTL
+  and in the sign-off's gatesim on both netlists (run R046); the list's
+  own fabric reset, at seed 12, abandons a window in mid-burst instead.
 
 ## Building and testing
 
@@ -225,8 +234,8 @@ lock,design,bench,mutants`), the tile's flow through routing with a check
 of its logs, the equivalence of the placed tile to its RTL, the early
 sign-off of both levels, and the project's own checks in `checks/` with
 their self-test. The last CI run from a fresh clone (`.ci/run` with an
-empty `HOME`), on commit `2571ccc`, passed 14 of 14 steps in 43 minutes on
-three cores. Later commits change records and documents only. Other
+empty `HOME`), on commit `4dee0e1`, passed 14 of 14 steps in 21 minutes on
+five cores. Later commits change records and documents only. Other
 targets:
 
 | Target | Result |
