@@ -22,3 +22,7 @@ EQUIV_RUN = tools/equiv.sh
 # Simulation of a file list in four states, for the project's checks, which
 # fill in {top} and {files}
 SIM_CHECK = $(SIM) --threads $(THREADS) -nospecify --top {top} -f {files}
+
+# Simulation of the top's bench in four states, for runs outside the
+# sign-off's list; the caller adds the file list and the plusargs
+SIM_BENCH = $(SIM) --threads $(THREADS) --timescale 1ns/1ps --top rce_top_tb
