@@ -284,6 +284,16 @@ check-top-clock: $(TILE_LEF)
 	  MACRO_LEFS='$(TILE_LEF) $(SRAM_LEFS)' SS_LIBS='$(call top_libs,ss)' FF_LIBS='$(call top_libs,ff)' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) checks/clock_tree.tcl
 
+# Record interval at eight draws of 62-base segments and at reads cut into
+# 108, 61 and 61 bases (+test=throughput, outside the sign-off's list of
+# runs); THROUGHPUT_ARGS adds plusargs, such as +latency=4
+throughput:
+	@mkdir -p $(BUILD)/throughput
+	@python3 -c "import json; d = json.load(open('designs/rce_top.json')); print('\n'.join(d['files'] + d['bench']['files']))" \
+	  > $(BUILD)/throughput/files.f
+	@$(SIM_BENCH) -f $(BUILD)/throughput/files.f +test=throughput $(THROUGHPUT_ARGS) > $(BUILD)/throughput/bench.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|MISS|BENCH)' $(BUILD)/throughput/bench.log; exit $$status
+
 check-flat-timing:
 	@mkdir -p $(CI)
 	@failed=0; set -- $(TOP_MODES); while [ $$# -gt 0 ]; do mode=$$1 sdc=$$2; shift 2; \

@@ -478,6 +478,46 @@ it, so every segment has 16 candidates near its read and aligns.
     return case
 
 
+# Cases segments_62_1 to _8: draws of 50 reads cut into two segments of 62
+def segments_62_draw(draw):
+    def make():
+        case = Case("segments_62_%d" % draw, 30000 + 7 * draw, """
+One of eight draws of 62-base segments for the record interval: 50 reads of
+124 bases, each cut into two segments of 62, from random places in a
+64k-base reference with one or two substitutions. The index has 2^20
+buckets. Every bucket that a segment touches holds four entries, the true
+place and others up to 8 bases from it, so every segment has 16 candidates.
+""")
+        reference = case.add_reference(REF_HIGH, 65536)
+        case.configure(window=8, band_offset=16, threshold=30, index_log2=20, ref_length=65536,
+                       index_base=INDEX_MAIN, ref_base=REF_HIGH)
+        for _ in range(50):
+            start = case.rng.randrange(100, 65000 - 124)
+            bases, positions = case.sample(reference, start, 124, case.rng.randrange(1, 3))
+            case.index_read(case.send_read(bases), positions, spread=8)
+        return case
+    return make
+
+
+# Case reads_230: reads cut into segments of 108, 61 and 61
+def case_reads_230():
+    case = Case("reads_230", 30008, """
+Mixed segment lengths for the record interval: 40 reads of 230 bases, each
+cut into segments of 108, 61 and 61, from random places in a 64k-base
+reference with about 1% substitutions. The index has 2^20 buckets. Every
+bucket that a segment touches holds four entries, the true place and others
+up to 8 bases from it, so every segment has 16 candidates.
+""")
+    reference = case.add_reference(REF_HIGH, 65536)
+    case.configure(window=8, band_offset=16, threshold=30, index_log2=20, ref_length=65536,
+                   index_base=INDEX_MAIN, ref_base=REF_HIGH)
+    for _ in range(40):
+        start = case.rng.randrange(100, 65000 - 230)
+        bases, positions = case.sample(reference, start, 230, 2)
+        case.index_read(case.send_read(bases), positions, spread=8)
+    return case
+
+
 # Case long_traceback: random reads realigned under the largest threshold
 def case_long_traceback():
     case = Case("long_traceback", 1015, """
@@ -940,6 +980,15 @@ CASES = {
     "short_segments": case_short_segments,
     "short_segments_62": case_short_segments_62,
     "long_traceback": case_long_traceback,
+    "reads_230": case_reads_230,
+    "segments_62_1": segments_62_draw(1),
+    "segments_62_2": segments_62_draw(2),
+    "segments_62_3": segments_62_draw(3),
+    "segments_62_4": segments_62_draw(4),
+    "segments_62_5": segments_62_draw(5),
+    "segments_62_6": segments_62_draw(6),
+    "segments_62_7": segments_62_draw(7),
+    "segments_62_8": segments_62_draw(8),
 }
 
 
@@ -965,6 +1014,12 @@ def check_coverage(name, stats):
     if name == "short_segments_62":
         need(stats["records"] == 128 and kinds[0] == 128, "every record aligned")
         need(stats["full segments"] == 128, "16 candidates in every segment")
+    if name.startswith("segments_62_"):
+        need(stats["records"] == 100 and kinds[0] == 100, "every record aligned")
+        need(stats["full segments"] == 100, "16 candidates in every segment")
+    if name == "reads_230":
+        need(stats["records"] == 120 and kinds[0] == 120, "every record aligned")
+        need(stats["full segments"] == 120, "16 candidates in every segment")
     if name == "long_traceback":
         need(stats["records"] == 160 and kinds[0] == 160, "every record aligned")
         need(stats["full segments"] == 160, "16 candidates in every segment")

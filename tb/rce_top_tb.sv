@@ -657,6 +657,40 @@ module rce_top_tb;
     end
   endtask
 
+  // Record interval at eight draws of 62-base segments and at reads cut
+  // into segments of 108, 61 and 61, with 16 candidates a segment and a
+  // read latency of 64 fabric cycles (+latency=N sets another). The
+  // interval is the mean gap between record headers from the 21st record
+  // to the last, and the limit is the mean of (2L + B) / 2 over the
+  // segments, plus 0.5 cycle. This only measures the interval, so it is not
+  // in the list of runs.
+  task automatic test_interval(string name, string figure, real target);
+    real mean;
+
+    u_slave.configure(setting("latency", 64), 0, 0, 256, seed);
+    u_driver.configure(0, seed);
+    u_monitor.configure(0, 1, seed);
+    run_next_case(name);
+    steady_interval(name, 20, u_monitor.records - 1, mean);
+    $display("FIGURE %s %0.2f", figure, mean);
+    if (mean > target + 0.5) begin
+      miss($sformatf("%s: %0.2f core cycles a segment, the limit is %0.2f", name, mean, target + 0.5));
+    end
+  endtask
+
+  task automatic test_throughput();
+    real target_62;
+    real target_230;
+
+    target_62 = real'(2 * 62 + rce_pkg::BAND_WIDTH) / 2.0;
+    target_230 = (real'(2 * 108 + rce_pkg::BAND_WIDTH) + 2.0 * real'(2 * 61 + rce_pkg::BAND_WIDTH)) / 6.0;
+    power_on();
+    for (int d = 1; d <= 8; d++) begin
+      test_interval($sformatf("segments_62_%0d", d), $sformatf("segment_62_cycles_draw%0d", d), target_62);
+    end
+    test_interval("reads_230", "reads_230_cycles", target_230);
+  endtask
+
   // Random reads that all go through traceback, about 54 edits a path.
   // This only measures the interval, so it is not in the list of runs.
   task automatic test_long_traceback();
@@ -1047,6 +1081,7 @@ module rce_top_tb;
         test_short_segments("short_segments_62", "short_segment_62_cycles", 62);
       end
       "long_traceback": test_long_traceback();
+      "throughput": test_throughput();
       "peak": test_peak();
       "mixed": begin
         test_plain("mixed_lengths", 64, 0, 0, 10, 10, 4);
