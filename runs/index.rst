@@ -480,3 +480,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - n/a
      - n/a
      - n/a
+   * - R047
+     - 7aec12a
+     - top, ``+test=throughput`` (eight 62-base draws and 230-base reads) on release 1.4's RTL and on trial patches in ``runs/r047/``
+     - release 1.4 fails: draw 6 at 81.03 (limit 80.5), reads_230 at 100.88 (limit 95.17); ring and 32-word queues pass every 62-base draw (78.91 to 78.99) but not reads_230 (100.83); no trial in the design
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
