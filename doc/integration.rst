@@ -632,6 +632,11 @@ The block has these other limits:
   they are, and judge any change with the sign-off's IR check.
 - No mode has ``test_mode`` at 1 with ``scan_en`` at 0, so scan capture
   with the reset synchronizers bypassed is not timed.
+- The record interval misses ``(2L + B)/2`` in two measured cases (run
+  R047): one of eight draws of 62-base segments comes at 81.03 cycles
+  against 80, and reads cut into 108, 61 and 61 bases at 100.88 cycles a
+  segment against the mean of 94.67. Plan for that rate with mixed segment
+  lengths.
 
 .. |RUN| replace:: R044
 .. |TILE_RUN| replace:: R043

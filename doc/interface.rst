@@ -288,10 +288,13 @@ The segment is aligned further only if that score is at most ``threshold``.
 When segments of ``L`` bases arrive back to back, the output is never
 stalled and reads are answered within 64 ``fabric_clk`` cycles, records come
 ``(2L + B)/2`` ``core_clk`` cycles apart on average: 126 at 108 bases, 93
-at 75 and 80 at 62. Below about 56 bases a segment the read channel sets the
-rate, and
-long traceback paths slow it too (about 163 cycles at 108 bases with 54
-edits a segment).
+at 75 and 80 at 62. Release 1.4 misses this in two cases (run R047): at 62
+bases some draws come up to 81.03 cycles apart, and when the segments'
+lengths differ the interval exceeds the mean of ``(2L + B)/2`` over them
+(100.88 cycles for reads cut into 108, 61 and 61 bases, against 94.67).
+Below about 56 bases a segment the read channel sets the rate, and long
+traceback paths slow it too (about 163 cycles at 108 bases with 54 edits
+a segment).
 
 Traceback
 ---------

@@ -94,10 +94,13 @@ Each segment is assigned, when its first index bucket returns, to the group
 with the least queued work among the groups with a free reference slot, and
 a group starts its next segment in the cycle after the last one ends. The
 index reads need no slot, so a segment does not hold one through the index
-round trip. Segments are assigned in input order. The interval then follows the mean of ``2L + B`` over the
-segments: with 108-base segments the groups alternate with starts 124
-cycles apart, and at another band width the interval is ``(216 + B)/2``
-cycles. The band width is 36, the value of the accepted range whose tile
+round trip. Segments are assigned in input order. The interval is then
+meant to follow the mean of ``(2L + B)/2`` over the segments: with 108-base
+segments the groups alternate with starts 124 cycles apart, and at another
+band width the interval is ``(216 + B)/2`` cycles. It does so at one length
+a segment, but not yet with mixed lengths: reads cut into 108, 61 and 61
+bases come 100.88 cycles a segment apart against the mean of 94.67 (run
+R047), and the limit lies after scoring, in traceback and the encoder. The band width is 36, the value of the accepted range whose tile
 comes nearest the planned size (run R001), so a candidate takes 252 cycles
 and a segment 126.
 
@@ -141,7 +144,8 @@ launch, ``B + 34`` cycles ahead of the lanes' cycle 0, and scoring,
 together ``2L + 105`` cycles, and the select, 27 cycles: about 480 cycles
 at 62 bases, the 3 x 160 cycles that three slots give a group at
 ``(2L + B)/2``, so at 62 and 63 bases the slots hold the rate to the
-lanes' with nothing to spare (run R042). Each SRAM then
+lanes' with nothing to spare (run R042), and a slow fill costs rate: one
+draw of eight comes at 81.03 cycles a segment (run R047). Each SRAM then
 sees 80 writes and 85 reads per 252 cycles at 108 bases, 66% of its port,
 and 64 writes and 69 reads per 186 cycles at 75 bases, 72%.
 

@@ -54,8 +54,17 @@ build.
   derated capacity (as in releases 1.2 and 1.3), none short of free
   tracks and each over by one track; detailed routing is clean. This miss
   of the project's closure goal stays in `signoff/pending`.
-- Segments of 16 candidates follow the lanes' (2L + B)/2: 80.10 cycles at
-  62 bases (89.64 in release 1.3), 93.01 at 75 and 126 at 108.
+- Segments of 16 candidates follow the lanes' (2L + B)/2 at one length
+  and one draw: 80.10 cycles at 62 bases (89.64 in release 1.3), 93.01 at
+  75 and 126 at 108. Two cases still miss it, and no mend has landed: in
+  one of eight draws of 62-base segments the interval is 81.03 cycles
+  against the limit of 80.5, and reads cut into segments of 108, 61 and 61
+  bases come 100.88 cycles a segment apart against the mean of (2L + B)/2,
+  94.67 (`make throughput`, run R047, commit `7aec12a`). Run R047 keeps
+  the changes that were tried, as patches that the design does not apply:
+  a fourth reference slot a group with 32-word write queues passes every
+  62-base draw (78.91 to 78.99) but leaves the mixed reads at 100.83,
+  whose limit lies after scoring, in traceback and the encoder.
 
 `make handoff RUN=R044` builds the hand-off views of both levels from
 those layouts, with their checksums. The figures below come from the
@@ -65,6 +74,7 @@ run was not measured again.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput (cycles per segment, 16 candidates) | (216 + B)/2 = 126 at a band width of 36, (2L + B)/2 in general | 126 at 108 bases (`+test=workload`), 93.01 at 75 bases and 80.10 at 62 bases (its second and third phases, limits 93.5 and 80.5) | R044 |
+| Throughput at other draws and mixed lengths | (2L + B)/2 on average, the mean over the segments | Not met: 80.01 to 81.03 over eight 62-base draws (limit 80.5, draw 6 over), 100.88 for reads cut 108 + 61 + 61 (mean 94.67, limit 95.17), `make throughput` | R047 |
 | Band width | 24 to 36 | 36 | R001 |
 | Clocks | core 1.1 GHz, fabric 800 MHz, TCK 25 MHz, shift 100 MHz | 0.909, 1.25, 40 and 10 ns in the SDC of each mode | R044 |
 | Setup at SS, every mode | met | tile +186.7 ps; top +52.9 ps (func, mbist), shift +4.42 ns; TNS 0 | tile R019, R043; top R044 |
@@ -166,15 +176,18 @@ Open items and known weaknesses:
   last valid word as they were. Dispatch never reads them and traceback
   masks bases outside the valid range, so records are unchanged, but a
   future reader of whole windows must mask them too.
-- At 62 and 63 bases a segment, each group's three reference slots hold
-  the interval to the lanes' with nothing to spare: a slot is held about
-  480 cycles, the 3 x 160 that the lanes give (plan, Fetch). Over six
-  draws of 62-base reads the interval is 80.10 to 80.37 cycles, against
-  80 for the lanes and the bench's limit of 80.5 (run R042). By
-  reasoning, not measured here: a read latency over 64 fabric cycles
-  lengthens the fill, and with it the interval there. Below about 56
-  bases the 32 outstanding bursts set the rate, at 71 to 73 cycles a
-  segment.
+- The record interval misses (2L + B)/2 at some draws of 62-base
+  segments and for reads of mixed segment lengths (`make throughput`, not
+  in the sign-off's list of runs, fails; run R047). At 62 and 63 bases each
+  group's three reference slots are each held about 480 cycles, the 3 x 160
+  that the lanes give, and the realigner's write queues fill while their
+  group's port serves dispatch reads; a slow fill in one draw of eight
+  takes the interval to 81.03 cycles. Reads cut 108 + 61 + 61 come 100.88
+  cycles a segment apart against 94.67; with a fourth slot and deeper
+  queues (a trial, not in the design) the lanes score back to back and
+  the records still leave at about 100.8, so that limit lies in traceback
+  and the encoder. Below about 56 bases the 32 outstanding bursts set the
+  rate, at 71 to 73 cycles a segment.
 - The top's cells ask for a 121.23 um spine at the plan's 58% row use;
   the floorplan keeps the die within its 80,500 um2 goal, so the spine
   stays at 115.02 um and its rows are 61.4% used (run R044).
@@ -253,6 +266,7 @@ targets:
 | `make ci-ir-placements` | IR drop at each of the eight tile placements at 1.25 times peak power |
 | `make ir-maps TILE_RUN=R043 TOP_RUN=R044` | The IR maps in `doc/images/` and their captions in `doc/ir_maps.rst`, from the last sign-off runs |
 | `make images-final` | The routed pictures in `doc/images/` |
+| `make throughput` | The bench's `+test=throughput` in the simulator, outside the sign-off's list: the record interval at eight draws of 62-base segments and at 230-base reads, with its misses; `THROUGHPUT_ARGS=+latency=4` sets another read latency |
 | `make ir-top` | The flow's IR estimate on the placed top, at an assumed 1.5 W/mm2, or with `IR_POWER` (a power report) and `IR_TILE_MW` at each cell's power; `IR_REGRID=1` rebuilds the grid from the settings first. Only the sign-off judges the drop |
 
 Make `build/` a link to a folder with room (about 5 GB), for example
@@ -272,4 +286,4 @@ Make `build/` a link to a folder with room (about 5 GB), for example
 | `signoff/` | Sign-off configuration of both levels, locked limits, the pending list, and the planted faults (deliberate test bugs) in `signoff/faults/` |
 | `designs/` | Design descriptions that the sign-off reads |
 | `doc/` | Plan, interface, integration notes and the design review |
-| `runs/` | Table of runs and a record of each run that decided something |
+| `runs/` | Table of runs and a record of each run that decided something; `runs/r047/` holds RTL patches that run R047 tried and the design does not apply |
