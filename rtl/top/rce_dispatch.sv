@@ -19,6 +19,9 @@ module rce_dispatch
   input  logic [REF_SLOTS-1:0][CANDIDATES-1:0][7:0] desc_vlo,
   input  logic [REF_SLOTS-1:0][CANDIDATES-1:0][7:0] desc_vhi,
 
+  // first word of each slot's windows in their candidate rows
+  input  logic [REF_SLOTS-1:0][3:0] slot_pos,
+
   // query reads from the pending SRAM
   output logic                  pr_req,
   output logic [5:0]            pr_addr,
@@ -225,6 +228,7 @@ module rce_dispatch
       .launch_slot (staged_slot),
       .launch_len  (staged_len),
       .launch_mask (staged_mask),
+      .slot_pos    (slot_pos),
       .desc_vlo    (desc_vlo),
       .desc_vhi    (desc_vhi),
       .busy        (engine_busy[e]),

@@ -14,6 +14,9 @@ module rce_dispatch_engine
   input  logic [6:0]            launch_len,
   input  logic [CANDIDATES-1:0] launch_mask,
 
+  // first word of each slot's windows in their candidate rows
+  input  logic [REF_SLOTS-1:0][3:0] slot_pos,
+
   // window bounds of the group's descriptors
   input  logic [REF_SLOTS-1:0][CANDIDATES-1:0][7:0] desc_vlo,
   input  logic [REF_SLOTS-1:0][CANDIDATES-1:0][7:0] desc_vhi,
@@ -81,7 +84,7 @@ module rce_dispatch_engine
   logic [2:0]                   read_word;
   logic                         read_open;
   logic                         read_need;
-  logic [7:0]                   slot_base;
+  logic [3:0]                   slot_word;
   logic [3:0]                   rd_lane;
   logic                         req_delay1;
   logic                         req_delay2;
@@ -188,13 +191,9 @@ module rce_dispatch_engine
   assign read_open = busy & ~read_pos[9] & ~read_pos[5] & ~read_pos[0] & (read_word <= 3'd4);
   assign read_need = lane_on[read_lane] & (read_word >= word_first[read_lane]) & (read_word <= word_last[read_lane]);
 
-  always_comb begin
-    case (slot)
-      2'd1: slot_base = 8'd80;
-      2'd2: slot_base = 8'd160;
-      default: slot_base = 8'd0;
-    endcase
-  end
+  // Word w of lane c lies in row c, w words round the row from the slot's
+  // first word.
+  assign slot_word = slot_pos[slot] + {1'b0, read_word};
 
   // Issue the read
   always_ff @(posedge clk) begin
@@ -206,7 +205,7 @@ module rce_dispatch_engine
   end
 
   always_ff @(posedge clk) begin
-    rd_addr <= slot_base + {2'b00, read_lane, 2'b00} + {4'd0, read_lane} + {5'd0, read_word};
+    rd_addr <= {read_lane, slot_word};
     rd_lane <= read_lane;
   end
 

@@ -36,10 +36,13 @@ module rce_fetch
   input  logic [1:0]                  rw_gnt,
 
   // descriptor table
-  output logic [1:0][2:0][15:0]       cand_valid,
-  output logic [1:0][2:0][15:0][32:0] cand_cs,
-  output logic [1:0][2:0][15:0][7:0]  cand_vlo,
-  output logic [1:0][2:0][15:0][7:0]  cand_vhi,
+  output logic [1:0][REF_SLOTS-1:0][15:0]       cand_valid,
+  output logic [1:0][REF_SLOTS-1:0][15:0][32:0] cand_cs,
+  output logic [1:0][REF_SLOTS-1:0][15:0][7:0]  cand_vlo,
+  output logic [1:0][REF_SLOTS-1:0][15:0][7:0]  cand_vhi,
+
+  // first word of each slot's windows in their candidate rows
+  output logic [1:0][REF_SLOTS-1:0][3:0]        slot_pos,
 
   // slots ready for dispatch
   output logic [1:0]                  fd_valid,
@@ -105,7 +108,11 @@ module rce_fetch
   logic [1:0]                 release_rank;
 
   // group assignment
-  logic [1:0][2:0]            slot_busy;
+  logic [1:0][REF_SLOTS-1:0]  slot_busy;
+  logic [1:0][REF_SLOTS-1:0][2:0] slot_words;
+  logic [1:0][3:0]            row_tail;
+  logic [1:0][4:0]            row_used;
+  logic [2:0]                 next_words;
   logic [1:0][9:0]            work;
   logic [1:0]                 group_open;
   logic [1:0][1:0]            open_slot;
@@ -113,14 +120,14 @@ module rce_fetch
   logic [1:0]                 pick_slot;
   logic                       assign_ready;
   logic                       assign_now;
-  logic [1:0][2:0]            assign_here;
+  logic [1:0][REF_SLOTS-1:0]  assign_here;
 
   // segment records
-  segment_t                   record [2][3];
-  logic [1:0][2:0][3:0][8:0]  rec_offset;
-  logic [1:0][2:0][6:0]       rec_len;
-  logic [1:0][2:0][1:0]       rec_cfg;
-  logic [1:0][2:0][4:0]       pending;
+  segment_t                   record [2][REF_SLOTS];
+  logic [1:0][REF_SLOTS-1:0][3:0][8:0] rec_offset;
+  logic [1:0][REF_SLOTS-1:0][6:0] rec_len;
+  logic [1:0][REF_SLOTS-1:0][1:0] rec_cfg;
+  logic [1:0][REF_SLOTS-1:0][4:0] pending;
 
   // index requests
   logic                       index_busy;
@@ -188,8 +195,8 @@ module rce_fetch
   logic [1:0]                 window_error;
 
   // announcements
-  logic [1:0][2:0][1:0]       order;
-  logic [1:0][1:0]            order_count;
+  logic [1:0][REF_SLOTS-1:0][1:0] order;
+  logic [1:0][2:0]            order_count;
   logic [1:0]                 announce;
 
   // ---------------------------------------------------------------------
@@ -274,9 +281,20 @@ module rce_fetch
   // Segments are assigned in input order: one without selections as soon
   // as a slot is open, any other when its first bucket heads the bucket
   // buffer.
+  //
+  // Each group's reference SRAM is 16 rows of 16 words, a row for each
+  // candidate. A segment takes the same run of words in every row, as many
+  // as its windows need: ceil((L + B - 1) / 32), 3 up to 61 bases, 4 up to
+  // 93 and 5 above. The runs follow each other round the rows, and slots
+  // are freed in assignment order, so the words in use are one run of
+  // row_used words that ends at row_tail. A group is open while it has a
+  // free slot and room in the rows for the next segment: four slots of up
+  // to 4 words, or three of 5.
+  assign next_words = 3'(({2'b00, intake[intake_next].len} + 9'(BAND_WIDTH - 1) + 9'd31) >> 5);
+
   for (genvar g = 0; g < 2; g++) begin : g_open
-    assign group_open[g] = ~&slot_busy[g];
-    assign open_slot[g] = !slot_busy[g][0] ? 2'd0 : (!slot_busy[g][1] ? 2'd1 : 2'd2);
+    assign group_open[g] = ~&slot_busy[g] & ({2'b00, next_words} + row_used[g] <= 5'd16);
+    assign open_slot[g] = !slot_busy[g][0] ? 2'd0 : (!slot_busy[g][1] ? 2'd1 : (!slot_busy[g][2] ? 2'd2 : 2'd3));
   end
 
   // take the group with less queued work, group 0 on a tie
@@ -287,7 +305,7 @@ module rce_fetch
   assign assign_now = assign_ready & (|group_open);
 
   for (genvar g = 0; g < 2; g++) begin : g_assign_group
-    for (genvar s = 0; s < 3; s++) begin : g_assign_slot
+    for (genvar s = 0; s < REF_SLOTS; s++) begin : g_assign_slot
       assign assign_here[g][s] = assign_now & (pick == g) & (pick_slot == s);
     end
   end
@@ -298,13 +316,57 @@ module rce_fetch
       slot_busy <= '0;
     end else begin
       for (int g = 0; g < 2; g++) begin
-        for (int s = 0; s < 3; s++) begin
+        for (int s = 0; s < REF_SLOTS; s++) begin
           if (assign_here[g][s]) begin
             slot_busy[g][s] <= 1'b1;
           end else if (slot_free_valid[g] && (slot_free_slot[g] == 2'(s))) begin
             slot_busy[g][s] <= 1'b0;
           end
         end
+      end
+    end
+  end
+
+  // place the slot's words at the tail of the run in use
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_pos   <= '0;
+      slot_words <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        for (int s = 0; s < REF_SLOTS; s++) begin
+          if (assign_here[g][s]) begin
+            slot_pos[g][s]   <= row_tail[g];
+            slot_words[g][s] <= next_words;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_tail <= '0;
+      row_used <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        logic [2:0] taken;
+        logic [2:0] given;
+        taken = (assign_now && (pick == 1'(g))) ? next_words : 3'd0;
+        given = slot_free_valid[g] ? slot_words[g][slot_free_slot[g]] : 3'd0;
+        row_tail[g] <= row_tail[g] + {1'b0, taken};
+        row_used[g] <= row_used[g] + {2'b00, taken} - {2'b00, given};
+      end
+    end
+  end
+
+  // Slots are freed in assignment order, so a freed slot's words start
+  // the run in use: they lie row_used words before row_tail.
+  for (genvar g = 0; g < 2; g++) begin : g_free_order
+    always_ff @(posedge clk) begin
+      if (rst_n && slot_free_valid[g]) begin
+        assert (slot_busy[g][slot_free_slot[g]]
+                && (4'(slot_pos[g][slot_free_slot[g]] + row_used[g][3:0]) == row_tail[g]));
       end
     end
   end
@@ -326,7 +388,7 @@ module rce_fetch
   // segment records
 
   for (genvar g = 0; g < 2; g++) begin : g_record_group
-    for (genvar s = 0; s < 3; s++) begin : g_record_slot
+    for (genvar s = 0; s < REF_SLOTS; s++) begin : g_record_slot
       rce_fetch_bank #(
         .WIDTH ($bits(segment_t))
       ) u_record (
@@ -545,6 +607,7 @@ module rce_fetch
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .fabric_ready (fabric_ready),
+    .slot_pos     (slot_pos),
     .next_valid   (next_valid),
     .next_tag     (next_tag),
     .next_take    (next_take),
@@ -612,7 +675,7 @@ module rce_fetch
   // descriptor table
 
   for (genvar g = 0; g < 2; g++) begin : g_table_group
-    for (genvar s = 0; s < 3; s++) begin : g_table_slot
+    for (genvar s = 0; s < REF_SLOTS; s++) begin : g_table_slot
       for (genvar c = 0; c < 16; c++) begin : g_table_cand
         logic write;
         logic failed;
@@ -651,7 +714,7 @@ module rce_fetch
   // Count buckets from the assignment and windows from their candidate,
   // so the count reaches 0 only once every window is written.
   for (genvar g = 0; g < 2; g++) begin : g_pending_group
-    for (genvar s = 0; s < 3; s++) begin : g_pending_slot
+    for (genvar s = 0; s < REF_SLOTS; s++) begin : g_pending_slot
       logic here;
       logic add;
       logic sub_bucket;
@@ -684,26 +747,25 @@ module rce_fetch
     logic [4:0] head_pending;
     segment_t   head_record;
 
-    // read slot 0, 1 or 2
     assign head_slot = order[g][0];
-    assign head_pending = head_slot[1] ? pending[g][2] : (head_slot[0] ? pending[g][1] : pending[g][0]);
-    assign head_record = head_slot[1] ? record[g][2] : (head_slot[0] ? record[g][1] : record[g][0]);
+    assign head_pending = pending[g][head_slot];
+    assign head_record = record[g][head_slot];
     assign push_slot = assign_now & (pick == g);
-    assign push_place = order_count[g] - {1'b0, announce[g]};
+    assign push_place = 2'(order_count[g] - {2'b00, announce[g]});
 
-    assign fd_valid[g] = (order_count[g] != 2'd0) & (head_pending == 5'd0);
+    assign fd_valid[g] = (order_count[g] != 3'd0) & (head_pending == 5'd0);
     assign announce[g] = fd_valid[g] & fd_ready[g];
     assign fd_slot[g] = head_slot;
     assign fd_addr[g] = head_record.addr;
     assign fd_len[g] = head_record.len;
     assign fd_cfg[g] = head_record.cfg;
-    assign fd_mask[g] = head_slot[1] ? cand_valid[g][2] : (head_slot[0] ? cand_valid[g][1] : cand_valid[g][0]);
+    assign fd_mask[g] = cand_valid[g][head_slot];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         order_count[g] <= '0;
       end else begin
-        order_count[g] <= order_count[g] + {1'b0, push_slot} - {1'b0, announce[g]};
+        order_count[g] <= order_count[g] + {2'b00, push_slot} - {2'b00, announce[g]};
       end
     end
 
@@ -711,6 +773,7 @@ module rce_fetch
       if (announce[g]) begin
         order[g][0] <= order[g][1];
         order[g][1] <= order[g][2];
+        order[g][2] <= order[g][3];
       end
       if (push_slot) begin
         order[g][push_place] <= pick_slot;

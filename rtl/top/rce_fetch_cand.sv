@@ -8,9 +8,9 @@ module rce_fetch_cand
   input  config_t                   cfg [CONFIG_SLOTS],
 
   // segment records
-  input  logic [1:0][2:0][3:0][8:0] rec_offset,
-  input  logic [1:0][2:0][6:0]      rec_len,
-  input  logic [1:0][2:0][1:0]      rec_cfg,
+  input  logic [1:0][REF_SLOTS-1:0][3:0][8:0] rec_offset,
+  input  logic [1:0][REF_SLOTS-1:0][6:0]      rec_len,
+  input  logic [1:0][REF_SLOTS-1:0][1:0]      rec_cfg,
 
   // slots of the segments in the index stage
   input  logic [3:0]                segment_assigned,
@@ -269,11 +269,10 @@ module rce_fetch_cand
   // ---------------------------------------------------------------------
   // stage 1: pick the entry and the segment's offset
 
-  // read the record of slot 0, 1 or 2
-  assign head_len = head_slot[1] ? rec_len[head_group][2] : (head_slot[0] ? rec_len[head_group][1] : rec_len[head_group][0]);
-  assign head_cfg = head_slot[1] ? rec_cfg[head_group][2] : (head_slot[0] ? rec_cfg[head_group][1] : rec_cfg[head_group][0]);
-  assign head_offset = head_slot[1] ? rec_offset[head_group][2]
-                     : (head_slot[0] ? rec_offset[head_group][1] : rec_offset[head_group][0]);
+  // read the record of the segment's slot
+  assign head_len = rec_len[head_group][head_slot];
+  assign head_cfg = rec_cfg[head_group][head_slot];
+  assign head_offset = rec_offset[head_group][head_slot];
 
   always_comb begin
     stage1_d.head.group      = head_group;

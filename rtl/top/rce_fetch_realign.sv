@@ -1,9 +1,14 @@
 // Read data into reference windows
-module rce_fetch_realign (
+module rce_fetch_realign
+  import rce_pkg::*;
+(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              fabric_ready,
+
+  // first word of each slot's windows in their candidate rows
+  input  logic [1:0][REF_SLOTS-1:0][3:0] slot_pos,
 
   // oldest burst not yet started
   input  logic              next_valid,
@@ -39,10 +44,11 @@ module rce_fetch_realign (
   output logic [1:0]        window_error
 );
 
-  // Each group's queue holds sixteen words, so that the realigner runs on
-  // through a dispatch read burst, which takes every other port cycle for
-  // 32 cycles, and on into the other group's segment while this one drains.
-  localparam int QUEUE_DEPTH = 16;
+  // Each group's queue holds 32 words. A dispatch read burst takes every
+  // other port cycle for 32 cycles, so the realigner runs on through two
+  // such bursts in one segment's fill, and on into the other group's
+  // segment while this one drains.
+  localparam int QUEUE_DEPTH = 32;
   localparam int QUEUE_INDEX = $clog2(QUEUE_DEPTH);
 
   typedef struct packed {
@@ -187,8 +193,8 @@ module rce_fetch_realign (
   // words above are left as they are.
   assign next_top = next.vhi - 8'd1;
 
-  // window base address, slot * 80 + cand * 5
-  assign start_base = {next.slot, 6'd0} + {2'b00, next.slot, 4'd0} + {2'b00, next.cand, 2'b00} + {4'd0, next.cand};
+  // window base address: the candidate's row, at the slot's first word
+  assign start_base = {next.cand, slot_pos[next.group][next.slot]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,7 +233,7 @@ module rce_fetch_realign (
       if (emit) begin
         low_edge  <= low_edge - 9'sd32;
         high_edge <= high_edge - 9'sd32;
-        word_base <= word_base + 8'd1;
+        word_base <= {word_base[7:4], word_base[3:0] + 4'd1};
       end
       if (window_pop && (r_resp != 2'b00)) begin
         error <= 1'b1;

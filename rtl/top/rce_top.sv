@@ -110,6 +110,7 @@ module rce_top
   logic [GROUPS-1:0][REF_SLOTS-1:0][CANDIDATES-1:0][32:0] cand_cs;
   logic [GROUPS-1:0][REF_SLOTS-1:0][CANDIDATES-1:0][7:0]  cand_vlo;
   logic [GROUPS-1:0][REF_SLOTS-1:0][CANDIDATES-1:0][7:0]  cand_vhi;
+  logic [GROUPS-1:0][REF_SLOTS-1:0][3:0]                  slot_pos;
 
   // fetch to dispatch, and back
   logic [GROUPS-1:0]                  fd_valid;
@@ -389,6 +390,7 @@ module rce_top
     .cand_cs         (cand_cs),
     .cand_vlo        (cand_vlo),
     .cand_vhi        (cand_vhi),
+    .slot_pos        (slot_pos),
     .fd_valid        (fd_valid),
     .fd_ready        (fd_ready),
     .fd_slot         (fd_slot),
@@ -504,6 +506,7 @@ module rce_top
     .fd_mask          (fd_mask[0]),
     .desc_vlo         (cand_vlo[0]),
     .desc_vhi         (cand_vhi[0]),
+    .slot_pos         (slot_pos[0]),
     .pr_req           (dp_rd_req[0]),
     .pr_addr          (dp_rd_addr[0]),
     .pr_gnt           (dp_rd_gnt[0]),
@@ -545,6 +548,7 @@ module rce_top
     .fd_mask          (fd_mask[1]),
     .desc_vlo         (cand_vlo[1]),
     .desc_vhi         (cand_vhi[1]),
+    .slot_pos         (slot_pos[1]),
     .pr_req           (dp_rd_req[1]),
     .pr_addr          (dp_rd_addr[1]),
     .pr_gnt           (dp_rd_gnt[1]),
@@ -670,6 +674,7 @@ module rce_top
     .rr_gnt          (tr_gnt[0]),
     .rr_valid        (tr_valid[0]),
     .rr_data         (tr_data[0]),
+    .slot_pos        (slot_pos[0]),
     .slot_free_valid (slot_free_valid[0]),
     .slot_free_slot  (slot_free_slot[0]),
     .rec_valid       (rec_valid[0]),
@@ -716,6 +721,7 @@ module rce_top
     .rr_gnt          (tr_gnt[1]),
     .rr_valid        (tr_valid[1]),
     .rr_data         (tr_data[1]),
+    .slot_pos        (slot_pos[1]),
     .slot_free_valid (slot_free_valid[1]),
     .slot_free_slot  (slot_free_slot[1]),
     .rec_valid       (rec_valid[1]),

@@ -26,6 +26,9 @@ module rce_traceback
   input  logic [7:0]            bs_vlo,
   input  logic [7:0]            bs_vhi,
 
+  // first word of each slot's windows in their candidate rows
+  input  logic [REF_SLOTS-1:0][3:0] slot_pos,
+
   // query read from the pending SRAM
   output logic                  pr_req,
   output logic [5:0]            pr_addr,
@@ -122,6 +125,7 @@ module rce_traceback
     .bs_cs           (bs_cs),
     .bs_vlo          (bs_vlo),
     .bs_vhi          (bs_vhi),
+    .slot_pos        (slot_pos),
     .pr_req          (pr_req),
     .pr_addr         (pr_addr),
     .pr_gnt          (pr_gnt),

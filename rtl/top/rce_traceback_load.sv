@@ -25,6 +25,9 @@ module rce_traceback_load
   input  logic [7:0]                       bs_vlo,
   input  logic [7:0]                       bs_vhi,
 
+  // first word of each slot's windows in their candidate rows
+  input  logic [REF_SLOTS-1:0][3:0]        slot_pos,
+
   // query read from the pending SRAM
   output logic                             pr_req,
   output logic [5:0]                       pr_addr,
@@ -207,7 +210,7 @@ module rce_traceback_load
       job_hi <= hi_wide[9] ? 8'd0 : hi_wide[7:0];
       slot <= bs_slot;
       pr_addr <= bs_addr;
-      rr_addr <= 8'(bs_slot) * 8'(REF_WORDS_PER_SLOT) + 8'(bs_cand) * 8'(REF_WORDS_PER_CAND);
+      rr_addr <= {bs_cand, slot_pos[bs_slot]};
       shift_left <= bs_diag;
     end else begin
       if (accepted) begin
@@ -220,7 +223,7 @@ module rce_traceback_load
         job_position[31:8] <= job_position[31:8] - 24'd1;
       end
       if (rr_gnt) begin
-        rr_addr <= rr_addr + 8'd1;
+        rr_addr <= {rr_addr[7:4], rr_addr[3:0] + 4'd1};
       end
       if ((state == ALIGN) & (shift_left >= DIAG_BITS'(4))) begin
         shift_left <= shift_left - DIAG_BITS'(4);

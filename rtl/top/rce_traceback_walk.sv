@@ -57,6 +57,7 @@ module rce_traceback_walk
   logic [7:0]                 addr;
   logic [7:0]                 addr_less1;
   logic [7:0]                 addr_less2;
+  logic [7:0]                 addr_less4;
   logic [2*SEG_MAX-1:0]       query;
   logic [31:0]                position;
   logic                       position_carry;
@@ -71,7 +72,6 @@ module rce_traceback_walk
   logic                       is_diagonal;
   logic                       step;
   logic                       done;
-  logic [7:0]                 addr_next;
 
   // record queue
   logic                       push;
@@ -100,27 +100,39 @@ module rce_traceback_walk
   end
 
   // Decode the step
-  // A diagonal step leaves address t - 2, the others t - 1. Both are ready
-  // before the word arrives, so the next read goes out in the decode cycle.
+  // A diagonal step leaves address t - 2, the others t - 1. In the cycle
+  // before a word is decoded, the word two addresses below it is read, as
+  // if the step were diagonal. A diagonal step then decodes that word in
+  // the next cycle and reads the one two below it: one step a cycle. Any
+  // other step reads t - 1 in the decode cycle and the word two below that
+  // in the next, and decodes two cycles later, as every step did before.
+  // An edit that finds the record queue full reads its word again.
   assign direction = word[walk_sram][2*diag +: 2];
   assign is_edit = direction != DIR_MATCH;
   assign is_left = direction == DIR_LEFT;
   assign is_up = direction == DIR_UP;
   assign is_diagonal = ~is_left & ~is_up;
   assign step = (state == DECODE) & (~is_edit | queue_space);
+  assign row_less = row - 7'd1;
+  assign row_last = row == 7'd1;
   assign done = row_last & ~is_left;
-  assign addr_next = is_diagonal ? addr_less2 : addr_less1;
+  assign addr_less1 = addr - 8'd1;
+  assign addr_less2 = addr - 8'd2;
+  assign addr_less4 = addr - 8'd4;
 
   assign res_take = (state == IDLE) & res_valid & queue_space;
 
   always_comb begin
     walk_re = 1'b0;
-    walk_addr = addr_next;
+    walk_addr = addr;
     if (state == READ) begin
       walk_re = 1'b1;
-      walk_addr = addr;
+    end else if (state == WAIT) begin
+      walk_re = 1'b1;
+      walk_addr = addr_less2;
     end else if (step & ~done) begin
       walk_re = 1'b1;
+      walk_addr = is_diagonal ? addr_less4 : addr_less1;
     end
   end
 
@@ -145,8 +157,10 @@ module rce_traceback_walk
         DECODE: begin
           if (step & done) begin
             state <= FINISH;
-          end else if (step) begin
+          end else if (step & ~is_diagonal) begin
             state <= WAIT;
+          end else if (~step) begin
+            state <= READ;
           end
         end
         FINISH: begin
@@ -176,13 +190,8 @@ module rce_traceback_walk
       query <= res_query;
       position <= res_position;
       edit_count <= '0;
-    end else if (state == WAIT) begin
-      addr_less1 <= addr - 8'd1;
-      addr_less2 <= addr - 8'd2;
-      row_less <= row - 7'd1;
-      row_last <= row == 7'd1;
     end else if (step) begin
-      addr <= addr_next;
+      addr <= is_diagonal ? addr_less2 : addr_less1;
       if (~is_left) begin
         row <= row_less;
         query <= {2'd0, query[2*SEG_MAX-1:2]};
