@@ -66,11 +66,12 @@ set axi_ports {m_axi_*}
 # closer than the narrowest SRAM (8.36 um), or it is left unconnected.
 set bump_pitch 40.0
 # The seven columns are shifted east of the centre, so that VSS, which has
-# one column fewer than VDD, stands nearer the spine's east end with the
-# traceback logic: in run R018 VSS dropped 14.1 mV there, 66 um beyond its
-# last column, and 10.2 mV at the west end, also 66 um beyond. A drop that
-# grows with the square of that distance evens out at a shift of 5.5 um.
-set bump_shift 5.5
+# one column fewer than VDD, stands a little nearer the spine's east end.
+# At 5.5 um the VSS drop was 13.36 mV at the west end, 72 um beyond its
+# first column, and 11.61 mV at the east end, 61 um beyond its last (run
+# R048). The flow's estimate put both ends within 0.3 mV of each other at
+# 1.5 um.
+set bump_shift 1.5
 set bump_size 16.0
 set supply_mv 700.0
 set drop_budget_pct 1.9
@@ -94,8 +95,12 @@ set m9_strap_pitch 6.0
 # Rails join the M7 straps at one crossing in this many, in a diagonal
 # pattern, so that each rail is fed every that many strap pitches.
 set rail_stack_period 3
+# Beyond the outermost column of its net by more than this, a rail keeps
+# every stack. With the columns at a 1.5 um shift, the flow's estimate of
+# the VSS drop 12 to 32 um east of the last VSS column was 11.64 mV at
+# 26 um and 7.94 mV at 20 um (run R048).
 set rail_stack_period_far 1
-set rail_stack_far 30.0
+set rail_stack_far 20.0
 # A stack's cut arrays are at most this many cuts wide. Its pads on M3 and
 # M5 run across their tracks, and at the M7 strap's full width each took
 # ten to fourteen of them.
