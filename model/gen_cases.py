@@ -518,6 +518,27 @@ up to 8 bases from it, so every segment has 16 candidates.
     return case
 
 
+# Case short_after_long: reads of 108 and 15 bases in turn
+def case_short_after_long():
+    case = Case("short_after_long", 40001, """
+A group's traceback against its lanes: 80 reads that alternate between 108
+bases (one substitution) and 15 bases (none), from random places in a
+64k-base reference. Every bucket that a read touches holds four entries, the
+true place and others up to 8 bases from it. Each group scores a 108-base
+segment and then a 15-base one, whose forward pass waits for the walk of the
+108-base segment before it.
+""")
+    reference = case.add_reference(REF_HIGH, 65536)
+    case.configure(window=8, band_offset=16, threshold=30, index_log2=20, ref_length=65536,
+                   index_base=INDEX_MAIN, ref_base=REF_HIGH)
+    for index in range(80):
+        length = 108 if index % 2 == 0 else 15
+        start = case.rng.randrange(100, 65000 - length)
+        bases, positions = case.sample(reference, start, length, 1 if length > 30 else 0)
+        case.index_read(case.send_read(bases), positions, spread=8)
+    return case
+
+
 # Case long_traceback: random reads realigned under the largest threshold
 def case_long_traceback():
     case = Case("long_traceback", 1015, """
@@ -981,6 +1002,7 @@ CASES = {
     "short_segments_62": case_short_segments_62,
     "long_traceback": case_long_traceback,
     "reads_230": case_reads_230,
+    "short_after_long": case_short_after_long,
     "segments_62_1": segments_62_draw(1),
     "segments_62_2": segments_62_draw(2),
     "segments_62_3": segments_62_draw(3),
@@ -1017,6 +1039,8 @@ def check_coverage(name, stats):
     if name.startswith("segments_62_"):
         need(stats["records"] == 100 and kinds[0] == 100, "every record aligned")
         need(stats["full segments"] == 100, "16 candidates in every segment")
+    if name == "short_after_long":
+        need(stats["records"] == 80 and kinds[0] == 80, "every record aligned")
     if name == "reads_230":
         need(stats["records"] == 120 and kinds[0] == 120, "every record aligned")
         need(stats["full segments"] == 120, "16 candidates in every segment")

@@ -691,6 +691,18 @@ module rce_top_tb;
     test_interval("reads_230", "reads_230_cycles", target_230);
   endtask
 
+  // Reads of 108 and 15 bases in turn, where a group's forward pass of the
+  // short segment waits for the walk of the long one. This only measures
+  // the interval, so it is not in the list of runs.
+  task automatic test_short_after_long();
+    real mean;
+
+    configure_traffic(64, 0, 0, 0, 0, 1);
+    run_case("short_after_long");
+    steady_interval("short_after_long", 20, u_monitor.records - 1, mean);
+    $display("FIGURE short_after_long_cycles %0.2f", mean);
+  endtask
+
   // Random reads that all go through traceback, about 54 edits a path.
   // This only measures the interval, so it is not in the list of runs.
   task automatic test_long_traceback();
@@ -1082,6 +1094,7 @@ module rce_top_tb;
       end
       "long_traceback": test_long_traceback();
       "throughput": test_throughput();
+      "short_after_long": test_short_after_long();
       "peak": test_peak();
       "mixed": begin
         test_plain("mixed_lengths", 64, 0, 0, 10, 10, 4);
