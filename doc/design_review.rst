@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked through it step by step. Each
-fault below was shown with a failing case, and the plan was changed. The
+fault below was shown with a failing case, and the plan was changed.
+Rows R2 to R4 come from the same review of later changes to the plan, the
+R4 rows from the change of the reference slots, the write queues and the
+traceback walk in run R048. The
 last column names the bench run (``+test=NAME`` of the top bench), the case
 folder under ``tests/cases`` or the layout run that covers it.
 
@@ -153,7 +156,7 @@ folder under ``tests/cases`` or the layout run that covers it.
      - Run R017 measured VDD 1.91% and VSS 3.30%. The cause was the
        rails: pieces beside the SRAMs and at the die's ends were fed from
        one end only (run R018). Every rail piece now keeps its end stacks,
-       the die's ends keep every stack, and the bump columns stand 5.5 um
+       the die's ends keep every stack, and the bump columns stood 5.5 um
        east of the centre: VDD 1.32%, VSS 1.73% (runs R018, R019), and
        at most 1.56% at any tile placement at 1.25 times peak power. With
        the four-cut stacks of R024, VDD 1.27% and VSS 1.89% (run R026)
@@ -221,3 +224,48 @@ folder under ``tests/cases`` or the layout run that covers it.
        window that holds its layout (54 of 56), 0 judged markers; on the release 1.2 layout, seeds 2 to 12 beside R033's draw: 421
        of 840 (50.1%, runs R033 and R038), 325 of the spine's 360
        (90.3%), 0 judged markers
+   * - R4-1
+     - With a fourth reference slot a group, 32-word write queues and their
+       descriptors, the top's cells ask for a 134.46 um spine at 58% row
+       use. The die goal of 80,500 um2 holds the spine at 115.02 um, so its
+       rows are 68.6% used, past the 65% at which run R007 overflowed
+       2,671 gcell edges
+     - high
+     - The die goal stands and the row use rises. Placement raises its
+       own target density to fit, and the flow's global and detailed
+       routing judge the result
+     - Runs R048 and R049: 57 and 70 gcell edges over the derated
+       capacity after global routing (2 in R044), none over the free
+       tracks, and detailed routing clean; listed in ``signoff/pending``
+   * - R4-2
+     - A group's forward pass of a short segment waits for the walk of the
+       long segment before it, because the direction SRAM pair allows one
+       walk and one forward pass at a time. Reads of 108 and 15 bases in
+       turn need about 353 traceback cycles for each pair of segments
+       against 318 for the lanes
+     - medium
+     - None in the design: a third direction SRAM a lane would let the
+       next forward pass start, and the design keeps its seven SRAMs. The
+       plan and the interface state the limit, which holds where a segment
+       is followed in its group by one shorter than about ``(L - 43)/2``
+       bases
+     - ``+test=short_after_long`` (case ``short_after_long``), outside
+       the list of runs: 87.61 cycles against a mean of 79.5 (run R048)
+   * - R4-3
+     - About 4,300 more flops raise the top's power, and its VSS drop had
+       0.10 mV of margin (run R044)
+     - medium
+     - The sign-off's IR check judges the new layout
+     - Run R048 failed it, VSS 1.909% at the spine's west end. With the
+       bump columns 4 um further west and every rail stack kept from 20 um
+       beyond a net's outermost column, VSS 1.814% and VDD 1.24% (run
+       R049)
+   * - R4-4
+     - The plan cited a run that had no record, kept a traceback interval
+       of two-cycle walk steps, and the interface said that words past a
+       slot's run belong to the next slot, where with runs of 2 words they
+       can lie in the slot after it or in free words
+     - low
+     - The run record, the plan's power text and the interface's hazard
+       row were corrected
+     - Run R048's record

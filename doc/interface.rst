@@ -91,11 +91,11 @@ All stream and AXI ports are registered at the pin.
      - in
      -
      - Scan shift enable and test mode; both 0 in function
-   * - ``scan_in[179:0]``, ``scan_out[179:0]``
+   * - ``scan_in[191:0]``, ``scan_out[191:0]``
      - in, out
      - core_clk
-     - Scan chains of the core domain (96 from the tiles, 84 of the top's own)
-   * - ``scan_in[187:180]``, ``scan_out[187:180]``
+     - Scan chains of the core domain (96 from the tiles, 96 of the top's own)
+   * - ``scan_in[199:192]``, ``scan_out[199:192]``
      - in, out
      - fabric_clk
      - Scan chains of the fabric domain (8 of the top's own)
@@ -288,13 +288,15 @@ The segment is aligned further only if that score is at most ``threshold``.
 When segments of ``L`` bases arrive back to back, the output is never
 stalled and reads are answered within 64 ``fabric_clk`` cycles, records come
 ``(2L + B)/2`` ``core_clk`` cycles apart on average: 126 at 108 bases, 93
-at 75 and 80 at 62. Release 1.4 misses this in two cases (run R047): at 62
-bases some draws come up to 81.03 cycles apart, and when the segments'
-lengths differ the interval exceeds the mean of ``(2L + B)/2`` over them
-(100.88 cycles for reads cut into 108, 61 and 61 bases, against 94.67).
-Below about 56 bases a segment the read channel sets the rate, and long
-traceback paths slow it too (about 163 cycles at 108 bases with 54 edits
-a segment).
+at 75 and 80 at 62. When the segments' lengths differ, the interval is the
+mean of ``(2L + B)/2`` over them: 94.67 cycles for reads cut into 108, 61
+and 61 bases. Three cases can be slower. Below about 56 bases a segment
+the read channel sets the rate. A traceback walk that takes longer than the
+group's next forward pass sets it, which needs long paths with many up and
+left steps (reads of 108 bases with about 54 edits a segment still come
+126.03 cycles apart). A segment of ``L`` bases followed in its group by one
+shorter than about ``(L - 43)/2`` bases slows it too: reads of 108 and 15
+bases in turn come about 88 cycles apart, against 79.5.
 
 Traceback
 ---------
@@ -506,7 +508,11 @@ Shared resources
        window is read. Traceback's reads win over the window writes, and
        its request holds from the release until the last word is granted,
        so every word is read before the next segment's writes reach it.
-       Dispatch reads win over both, so that no lane waits
+       Traceback reads five words of the candidate's row; those past the
+       segment's own run belong to younger slots or to free words, and
+       their bases lie outside the valid range, which traceback masks, so
+       their order against those writes is free. Dispatch reads win over all,
+       so that no lane waits
    * - Configuration slots
      - A configuration packet against segments in flight
      - A packet never changes a segment already accepted. It waits for a

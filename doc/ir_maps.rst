@@ -7,14 +7,14 @@ flow/ir_map.py, so do not edit it.
 
 .. figure:: images/rce_tile_ir_VDD.png
 
-   Tile, VDD, run R043: static drop at each pin at 9.46 mW, the power of the
+   Tile, VDD, run R048: static drop at each pin at 9.46 mW, the power of the
    bench run test=workload over the whole run (7136 ns). White is no drop and
    red is the level's 0.5% share. The worst drop is 1.12 mV (0.16% of 700 mV),
    ringed, at the cell _26702_ (XOR2x2_ASAP7_75t_L), at (27.19, 51.57) um.
 
 .. figure:: images/rce_tile_ir_VSS.png
 
-   Tile, VSS, run R043: static drop at each pin at 9.46 mW, the power of the
+   Tile, VSS, run R048: static drop at each pin at 9.46 mW, the power of the
    bench run test=workload over the whole run (7136 ns). White is no drop and
    red is the level's 0.5% share. The worst drop is 1.19 mV (0.17% of 700 mV),
    ringed, at the clock tree buffer clkbuf_3_2__f_core_clk
@@ -22,22 +22,21 @@ flow/ir_map.py, so do not edit it.
 
 .. figure:: images/rce_top_ir_VDD.png
 
-   Top, VDD, run R044: static drop at each pin at 164.50 mW, the power of the
+   Top, VDD, run R049: static drop at each pin at 165.48 mW, the power of the
    bench run +test=peak over 13743 ns from peak_from_ns to peak_to_ns. White is
-   no drop and red is the level's 1.9% share. The worst drop is 9.13 mV (1.30%
-   of 700 mV), ringed, at the clock tree buffer clkbuf_leaf_407_core_clk
-   (BUFx12_ASAP7_75t_L), outside every macro, at (237.44, 130.49) um, 28.3 um
+   no drop and red is the level's 1.9% share. The worst drop is 8.70 mV (1.24%
+   of 700 mV), ringed, at the clock tree buffer clkbuf_leaf_432_core_clk
+   (BUFx12_ASAP7_75t_L), outside every macro, at (221.29, 84.05) um, 28.1 um
    from the nearest VDD feed point. This is an estimate, because the power
    includes the SRAMs' assumed power.
 
 .. figure:: images/rce_top_ir_VSS.png
 
-   Top, VSS, run R044: static drop at each pin at 164.50 mW, the power of the
+   Top, VSS, run R049: static drop at each pin at 165.48 mW, the power of the
    bench run +test=peak over 13743 ns from peak_from_ns to peak_to_ns. White is
-   no drop and red is the level's 1.9% share. The worst drop is 13.20 mV (1.89%
-   of 700 mV), ringed, at the scan flip-flop
-   u_traceback0.u_forward.res_query\[126\]$_DFFE_PP_ (SDFHx1_ASAP7_75t_L),
-   outside every macro, at (1.43, 148.04) um, 64.4 um from the nearest VSS feed
-   point. This is an estimate, because the power includes the SRAMs' assumed
-   power.
+   no drop and red is the level's 1.9% share. The worst drop is 12.70 mV (1.81%
+   of 700 mV), ringed, at the clock tree buffer clkbuf_leaf_365_core_clk
+   (BUFx12_ASAP7_75t_L), outside every macro, at (287.77, 130.76) um, 54.0 um
+   from the nearest VSS feed point. This is an estimate, because the power
+   includes the SRAMs' assumed power.
 

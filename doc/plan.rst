@@ -94,15 +94,22 @@ Each segment is assigned, when its first index bucket returns, to the group
 with the least queued work among the groups with a free reference slot, and
 a group starts its next segment in the cycle after the last one ends. The
 index reads need no slot, so a segment does not hold one through the index
-round trip. Segments are assigned in input order. The interval is then
-meant to follow the mean of ``(2L + B)/2`` over the segments: with 108-base
+round trip. Segments are assigned in input order. The interval then
+follows the mean of ``(2L + B)/2`` over the segments: with 108-base
 segments the groups alternate with starts 124 cycles apart, and at another
-band width the interval is ``(216 + B)/2`` cycles. It does so at one length
-a segment, but not yet with mixed lengths: reads cut into 108, 61 and 61
-bases come 100.88 cycles a segment apart against the mean of 94.67 (run
-R047), and the limit lies after scoring, in traceback and the encoder. The band width is 36, the value of the accepted range whose tile
-comes nearest the planned size (run R001), so a candidate takes 252 cycles
-and a segment 126.
+band width the interval is ``(216 + B)/2`` cycles. With mixed lengths each
+group's traceback must keep up with its lanes where a long segment is
+followed by a short one, which the walk's one-cycle diagonal steps allow
+(Traceback): reads cut into 108, 61 and 61 bases come 94.72 cycles a
+segment apart, against the mean of 94.67 (run R048; 100.88 with two-cycle
+steps and three slots, run R047). A group's traceback falls behind when a
+segment of ``L`` bases is followed in the group by one shorter than about
+``(L - 43)/2``, since the forward pass of the short one then waits for the
+walk of the long one: reads of 108 and 15 bases in turn come 87.61 cycles
+apart against a mean of 79.5 (``+test=short_after_long``, run R048). The
+band width is 36, the value of the
+accepted range whose tile comes nearest the planned size (run R001), so a
+candidate takes 252 cycles and a segment 126.
 
 The read cut keeps segments long. While more than 216 bases remain, the
 input unit cuts 108 bases. It splits a remainder of 109 to 216 bases into
@@ -129,36 +136,42 @@ hold a credit. Below about 56 bases per segment the 32 outstanding bursts
 over the read latency, not the lanes, set the rate, at about 71 to 73
 cycles a segment (whole reads of 40 to 54 bases).
 
-Windows are realigned on the way in. Each has five 64-bit words in its
-slot (160 bases, for the ``L + B - 1`` = 143 needed at 108 bases), and the
-realigner writes only the words up to the one that holds the last valid
-base, at most one a cycle: three words a window up to 61 bases a segment,
-four up to 93 and five above. Each group has its own reference SRAM with
-three 80-word slots (filling, scoring, traceback), 240 of its 256 words. A
-slot is freed when traceback accepts the segment's best candidate. Its
-reads of the best window outrank the window writes on the port and hold it
-from that cycle until the last word is granted, so the next segment's
-writes cannot reach the slot before then. A slot is held from its
-assignment through the fill, about 224 cycles at 62 bases, the dispatch's
-launch, ``B + 34`` cycles ahead of the lanes' cycle 0, and scoring,
-together ``2L + 105`` cycles, and the select, 27 cycles: about 480 cycles
-at 62 bases, the 3 x 160 cycles that three slots give a group at
-``(2L + B)/2``, so at 62 and 63 bases the slots hold the rate to the
-lanes' with nothing to spare (run R042), and a slow fill costs rate: one
-draw of eight comes at 81.03 cycles a segment (run R047). Each SRAM then
-sees 80 writes and 85 reads per 252 cycles at 108 bases, 66% of its port,
-and 64 writes and 69 reads per 186 cycles at 75 bases, 72%.
+Windows are realigned on the way in. A window needs ``ceil((L + B -
+1)/32)`` 64-bit words, three up to 61 bases a segment, four up to 93 and
+five above (160 bases, for the ``L + B - 1`` = 143 needed at 108 bases),
+and the realigner writes only the words up to the one that holds the last
+valid base, at most one a cycle. Each group has its own reference SRAM of
+256 words, laid out as 16 rows of 16 words, a row for each candidate. A
+segment's slot is a run of as many words as its windows need, at the same
+place in every row. The runs follow each other round the rows, and slots
+are freed in assignment order, so the words in use form one run. A group
+has four slot records, so it holds four segments of up to 93 bases (16
+words) or three of 94 to 108 (15). A slot is freed when traceback accepts
+the segment's best candidate. Its reads of the best window, five words
+round the row, outrank the window writes on the port and hold it from
+that cycle until the last word is granted, so the next segment's writes
+cannot reach the slot before then. A slot is held from its assignment
+through the fill, about 224 cycles at 62 bases, the dispatch's launch,
+``B + 34`` cycles ahead of the lanes' cycle 0, and scoring, together ``2L
++ 105`` cycles, and the select, 27 cycles: about 480 cycles at 62 bases,
+against the 4 x 160 cycles that four slots give a group at ``(2L +
+B)/2``. With three slots of 80 words the hold took all of the 3 x 160, and
+a slow fill cost rate: one draw of eight came at 81.03 cycles a segment
+(run R047). Each SRAM sees 80 writes and 85 reads per 252 cycles at 108
+bases, 66% of its port, and 64 writes and 69 reads per 186 cycles at 75
+bases, 72%.
 
 Dispatch reads take a group's port in every other cycle for 32 cycles at a
 time. A segment of 62 bases needs 16 four-word windows, 64 words, in its
 80 cycles, so the realigner must write about 0.8 words a cycle. It writes
 at most one a cycle, and takes the first beat of a window whose first word
 spans two beats while the window before writes its last words, so that
-windows follow without a gap. Each group's write queue holds 16 words, so
-that the realigner runs on through a whole dispatch burst, 16 reads, and
-into the other group's segment while this one drains. At 62 bases the
-realigner then writes 0.80 words a cycle and is busy in 95% of the cycles
-(run R042).
+windows follow without a gap. Each group's write queue holds 32 words, so
+that the realigner runs on through two dispatch bursts, 16 reads each, in
+one segment's fill, and into the other group's segment while this one
+drains. With 16 words and a fourth slot, the queue filled at 62 bases and
+the realigner, not the slots, set the rate (run R047). Eight draws of
+62-base segments come 79.47 to 79.78 cycles apart (run R048).
 
 Scoring tile
 ------------
@@ -247,10 +260,17 @@ raw segment when it fails. It merges the two groups' records back into
 input order.
 
 The walk reads one direction word a step. The next address depends on the
-data just read, and read data must go straight into a register, so a step
-takes two cycles. A walk of ``L`` diagonal steps fits the 248-cycle group
-interval. A path with many indels takes longer and stalls the group's next
-traceback, which lowers throughput but loses nothing.
+data just read, and read data must go straight into a register, so a word
+is decoded two cycles after its read. In the cycle before it decodes a
+word, the walk therefore reads the word two addresses below it, which a
+diagonal step needs next: diagonal steps take one cycle each, and an up or
+left step two, as every step did before run R048. A walk of ``L`` diagonal
+steps then takes about ``L`` cycles, so the forward pass of a short segment
+no longer waits for the walk of a long one before it: with two cycles a
+step, reads cut 108 + 61 + 61 came 100.8 cycles a segment apart (run
+R047). A path with many indels takes longer and stalls the group's next
+traceback, which lowers throughput but loses nothing: reads with about 54
+edits a path come 126.03 cycles apart (163.64 with two cycles a step).
 
 Memories
 --------
@@ -327,11 +347,14 @@ north row mirrored about the x axis.
 Channels between tiles are 8.2 um (10 um at most). The spine was planned
 60 um tall, the 46.8 um SRAM plus a pin-access channel, for a top of about
 18,000 cells. The floorplan script sizes it from the netlist at 58% row
-use, and the top's 88,000 cells need 106.65 um, so the die is 313.2 by
-266.65 um (run R009). The clock tree, repair and hold buffers add about 10
-points of use after placement. At 65% (a 96.1 um spine, run R007) global
-routing left 2,671 gcell edges over the derated capacity around the
-reference SRAMs, and at 58% it leaves 276, none over its free tracks. SRAMs are spread along the spine in data-flow order
+use, and stops at the die area goal of 80,500 um2. The top's 102,772
+cells ask for 134.46 um, so the spine is 115.02 um with its rows 68.6%
+used, and the die is 292.464 by 275.02 um (run R049). The clock tree,
+repair and hold buffers add about 10 points of use after placement. At
+65% (a 96.1 um spine, run R007) global routing left 2,671 gcell edges over
+the derated capacity around the reference SRAMs. With the denser rows it
+now leaves 70, none over the free tracks, and detailed routing is clean
+(run R049). SRAMs are spread along the spine in data-flow order
 so that no 80 um bump column pair feeds more than two of them: the pending
 SRAM in the west, one reference SRAM on each side of the centre, and each
 traceback pair beside its lane. SRAMs stay R0 or MY, with their pins facing
@@ -379,9 +402,10 @@ below 95%. The tile is tested where it stands in the top's bench, so its
 power is that of ``u_tile0`` over the same span. Reads that have no place
 in the reference, sent with the threshold at 255 so that they go through
 traceback, do not keep the lanes busy. Their paths hold about 54 edits each,
-the traceback walk waits for room in its edit queue while the encoder emits
-the other group's record, a segment takes 161 cycles and the lanes score in
-78% of the cycles (run R011).
+and each up or left step of the walk takes two cycles: with two-cycle
+diagonal steps as well, a segment took 161 cycles and the lanes scored in
+78% of the cycles (run R011), and with one-cycle diagonal steps it takes
+126.03 (run R048).
 
 Clocks and modes
 ----------------
@@ -480,9 +504,9 @@ Chains hold at most 400 flops, stay within one clock domain and never end on
 a synchronizer's first stage. Flops are swapped for scan flops after the
 floorplan and stitched by location after the first global placement. A
 tile's 12 chains come out on its spine edge and go straight to top ports.
-The top has 84 core chains and 8 fabric chains of its own, sized for its
-33,000 flops at most 400 to a chain, so the block has 188 scan inputs and
-outputs. Clock gates are ASAP7 ICGs whose test enable
+The top has 96 core chains and 8 fabric chains of its own, sized for its
+37,200 core flops at most 400 to a chain (388 in run R048), so the block
+has 200 scan inputs and outputs. Clock gates are ASAP7 ICGs whose test enable
 is ``scan_en``. The chip's pad ring holds the boundary-scan register, so the
 block has none.
 

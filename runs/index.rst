@@ -490,3 +490,23 @@ the sign-off deck's markers in rules that stock blocks keep.
      - n/a
      - n/a
      - n/a
+   * - R048
+     - 2537175
+     - top and tile, the interval mend (four slots a group, 32-word write queues, one-cycle diagonal walk steps); sign-off of both levels
+     - tile SIGNOFF PASS; top SIGNOFF FAIL on IR (VSS 1.909% at the west end), every other check passing or on its 'tool:' row
+     - +80.4 ps
+     - 0
+     - +2.6 ps
+     - 57, then 116 (top)
+     - 0
+     - 292.464 x 275.02 um
+   * - R049
+     - 53348cf, 881e7d7
+     - top, release 1.5: bump columns 1.5 um east of the centre, rail stacks kept from 20 um out; sign-off and routed checks, hand-off
+     - SIGNOFF OPEN on the two 'tool:' rows; VDD 1.24%, VSS 1.814%
+     - +67.6 ps
+     - 0
+     - +2.3 ps
+     - 70, then 120
+     - 0
+     - 292.464 x 275.02 um

@@ -12,18 +12,18 @@ rce_tile,synth_cells,17835
 rce_tile,timed_endpoints,14468
 rce_tile,wire_length_um,69139.4
 rce_top,bench_segment_cycles,126
-rce_top,bench_short_segment_62_cycles,80.1
-rce_top,bench_short_segment_cycles,93.01
-rce_top,cell_area_um2,21093
+rce_top,bench_short_segment_62_cycles,79.99
+rce_top,bench_short_segment_cycles,92.96
+rce_top,cell_area_um2,23833.4
 rce_top,core_area_um2,44844
 rce_top,die_area_um2,80433.4
-rce_top,excepted_endpoints,4672
+rce_top,excepted_endpoints,4928
 rce_top,exceptions,13
-rce_top,hold_slack_ns,0.002918
+rce_top,hold_slack_ns,0.002305
 rce_top,max_delays_ns,30.909
 rce_top,period_ns,0.909
-rce_top,power_mw,164.5
-rce_top,setup_slack_ns,0.052934
-rce_top,synth_cells,91885
-rce_top,timed_endpoints,215460
-rce_top,wire_length_um,809074
+rce_top,power_mw,165.475
+rce_top,setup_slack_ns,0.067608
+rce_top,synth_cells,102772
+rce_top,timed_endpoints,241376
+rce_top,wire_length_um,949265
