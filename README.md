@@ -11,7 +11,7 @@ It is built as eight hardened scoring tiles (`rce_tile`) and a top
 
 ![Routed top](doc/images/rce_top_routed.png)
 
-The picture shows the routed top (run R044): the eight tiles in two rows
+The picture shows the routed top (run R049): the eight tiles in two rows
 (the south row mirrored), each with the top's notch stage in its notch, the
 spine with the pending SRAM (west), the two reference SRAMs (centre) and
 the two traceback pairs (east), the AXI4 master's wires in the channel
@@ -22,92 +22,91 @@ levels after placement, and the IR maps of both levels; `make images`,
 
 ## Status
 
-Release 1.4 is commit `4dee0e1`, with the RTL frozen at commit `bca3c61`
-and the layout's inputs those of commit `abef1a3`: the commits between
-change a comment of the floorplan script and add bench cases for the
-realigner's look-ahead beat (run R046). Segments
-of 62 to 71 bases, whose windows take four words, follow the lanes'
-interval: the realigner takes a window's first beat ahead, each group's
-write queue holds 16 words, and traceback releases a reference slot when
-it accepts the segment's best candidate (run R042). The top's M8 straps
-are 2.0 um wide on a 6.0 um pitch, which keeps its VSS drop within the
-share (run R043 holds the layout with the narrower straps). The release's
-sign-off, run R044, is the top built from its sources with `make top
-THREADS=8`, `make signoff-top THREADS=8 RECORD=1` and the project's
-routed checks of the `signoff` target; the tile, whose sources did not
-change, passed its sign-off in run R043. The table gives the figures.
-Release 1.3 (commit `2571ccc`, run R040) and earlier releases are
-superseded. No ECO script or metal patch of an earlier layout is kept:
-the ECO stage (`flow/top_eco.tcl`, `flow/eco.tcl`) is part of every
-build.
+Release 1.5 is commit `fe129c5`, with the RTL frozen at commit
+`2537175`, the layout's inputs those of commit `53348cf` and the
+sign-off's power sources those of commit `881e7d7`; the commits between
+add a bench case, records, pictures, report excerpts and documents. Segments of one length and of mixed lengths now
+follow the lanes' (2L + B)/2 (runs R047 and R048): each group's reference
+SRAM holds four slots of up to 4 words a window (three of 5) round a ring
+of 16 words a candidate, the realigner's write queues hold 32 words, and
+the traceback walk takes a diagonal step in one cycle. The top has about
+4,300 more flops, so it has 96 core scan chains (200 scan ports) and its
+spine rows are 68.6% used. Its bump columns stand 1.5 um east of the
+centre, and every rail stack is kept from 20 um beyond a net's outermost
+column, which keeps the VSS drop within its share (run R048 failed it with
+release 1.4's grid). The release's sign-off, run R049, is the top built
+from its sources with `make top THREADS=8`, `make signoff-top THREADS=8
+RECORD=1` and the project's routed checks of the `signoff` target; the
+tile, whose netlist did not change, passed its sign-off again in run R048.
+The table gives the figures. Release 1.4 (commit `4dee0e1`, run R044) and
+earlier releases are superseded. No ECO script or metal patch of an
+earlier layout is kept: the ECO stage (`flow/top_eco.tcl`,
+`flow/eco.tcl`) is part of every build, and the RTL patches that run R047
+tried, in `runs/r047/`, are not applied.
 
 - The scoring tile signs off: SIGNOFF PASS on its 58% outline (66.96 x 80
   um). Its RTL and layout are those of release 1.0 (the same final DEF),
-  and it passed again in R043.
+  and it passed again in R048.
 - The top is open only on the two rows of `signoff/pending` whose reason
   starts with 'tool:' (the placement and macros checks read each tile by
   its bounding box, and so count the notch cells); SIGNOFF OPEN, not
   signed off. Every other check of the top passes, the crossings check
   with no entry that waives the reset pins' paths, and static IR drop
-  (VDD 1.30%, VSS 1.886% of the 1.9% share).
-- Global routing of the top leaves 2 gcell edges over the router's
-  derated capacity (as in releases 1.2 and 1.3), none short of free
-  tracks and each over by one track; detailed routing is clean. This miss
-  of the project's closure goal stays in `signoff/pending`.
-- Segments of 16 candidates follow the lanes' (2L + B)/2 at one length
-  and one draw: 80.10 cycles at 62 bases (89.64 in release 1.3), 93.01 at
-  75 and 126 at 108. Two cases still miss it, and no mend has landed: in
-  one of eight draws of 62-base segments the interval is 81.03 cycles
-  against the limit of 80.5, and reads cut into segments of 108, 61 and 61
-  bases come 100.88 cycles a segment apart against the mean of (2L + B)/2,
-  94.67 (`make throughput`, run R047, commit `7aec12a`). Run R047 keeps
-  the changes that were tried, as patches that the design does not apply:
-  a fourth reference slot a group with 32-word write queues passes every
-  62-base draw (78.91 to 78.99) but leaves the mixed reads at 100.83,
-  whose limit lies after scoring, in traceback and the encoder.
+  (VDD 1.24%, VSS 1.814% of the 1.9% share).
+- Global routing of the top leaves 70 gcell edges over the router's
+  derated capacity, 120 after repair (2 in release 1.4), none short of
+  free tracks and each over by one to three tracks; detailed routing is
+  clean. The die goal holds the denser spine, so this miss of the
+  project's closure goal stays in `signoff/pending`.
+- Segments of 16 candidates follow (2L + B)/2: 126 cycles at 108 bases,
+  92.96 at 75 and 79.99 at 62 in the sign-off's bench, 79.47 to 79.78 over
+  eight 62-base draws and 94.72 for reads cut 108 + 61 + 61, against a
+  mean of 94.67 (`make throughput`, which the sign-off's list of runs does
+  not hold). Reads sent through long tracebacks come 126.03 cycles apart
+  (163.64 in release 1.4).
 
-`make handoff RUN=R044` builds the hand-off views of both levels from
+`make handoff RUN=R049` builds the hand-off views of both levels from
 those layouts, with their checksums. The figures below come from the
 commits and runs that `runs/index.rst` names. A row that names an older
 run was not measured again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (cycles per segment, 16 candidates) | (216 + B)/2 = 126 at a band width of 36, (2L + B)/2 in general | 126 at 108 bases (`+test=workload`), 93.01 at 75 bases and 80.10 at 62 bases (its second and third phases, limits 93.5 and 80.5) | R044 |
-| Throughput at other draws and mixed lengths | (2L + B)/2 on average, the mean over the segments | Not met: 80.01 to 81.03 over eight 62-base draws (limit 80.5, draw 6 over), 100.88 for reads cut 108 + 61 + 61 (mean 94.67, limit 95.17), `make throughput` | R047 |
+| Throughput (cycles per segment, 16 candidates) | (216 + B)/2 = 126 at a band width of 36, (2L + B)/2 in general | 126 at 108 bases (`+test=workload`), 92.96 at 75 bases and 79.99 at 62 bases (its second and third phases, limits 93.5 and 80.5) | R049 |
+| Throughput at other draws and mixed lengths | (2L + B)/2 on average, the mean over the segments | 79.47 to 79.78 over eight 62-base draws (limit 80.5), 94.72 for reads cut 108 + 61 + 61 (mean 94.67, limit 95.17), `make throughput`; not met where a segment follows a much longer one in its group: 87.61 for reads of 108 and 15 bases in turn (mean 79.5, `+test=short_after_long`, no limit) | R048 |
 | Band width | 24 to 36 | 36 | R001 |
-| Clocks | core 1.1 GHz, fabric 800 MHz, TCK 25 MHz, shift 100 MHz | 0.909, 1.25, 40 and 10 ns in the SDC of each mode | R044 |
-| Setup at SS, every mode | met | tile +186.7 ps; top +52.9 ps (func, mbist), shift +4.42 ns; TNS 0 | tile R019, R043; top R044 |
-| Hold at SS, TT and FF, every mode | met | tile +31.2, +16.6, +9.9 ps; top +10.9, +5.8, +2.9 ps; TNS 0 | tile R019, R043; top R044 |
-| Flat timing, top with the tiles' netlists and parasitics | met | setup +52.9 ps, hold +9.7 ps (SS) and +2.9 ps (FF), every mode | R044, `make check-flat-timing` |
-| Port budgets | 480, 455 and 625 ps | as specified, from the mean clock arrival; sign-off `sdc` and `slack` pass | R044 |
-| Clock insertion and skew (own script, extracted, SS) | reported | tile core_clk 143.5 ps mean, skew 6.4 ps; top core_clk 332.8 ps, 34.1 ps; fabric_clk 258.3 ps, 8.8 ps; tck 210.6 ps, 18.5 ps | tile R019, top R044 |
+| Clocks | core 1.1 GHz, fabric 800 MHz, TCK 25 MHz, shift 100 MHz | 0.909, 1.25, 40 and 10 ns in the SDC of each mode | R049 |
+| Setup at SS, every mode | met | tile +186.7 ps; top +67.6 ps (func, mbist), shift +4.42 ns; TNS 0 | tile R019, R048; top R049 |
+| Hold at SS, TT and FF, every mode | met | tile +31.2, +16.6, +9.9 ps; top +10.9, +7.2, +2.3 ps; TNS 0 | tile R019, R048; top R049 |
+| Flat timing, top with the tiles' netlists and parasitics | met | setup +67.5 ps, hold +9.9 ps (SS) and +2.0 ps (FF), every mode | R049, `make check-flat-timing` |
+| Port budgets | 480, 455 and 625 ps | as specified, from the mean clock arrival; sign-off `sdc` and `slack` pass | R049 |
+| Clock insertion and skew (own script, extracted, SS) | reported | tile core_clk 143.5 ps mean, skew 6.4 ps; top core_clk 339.9 ps, 40.7 ps; fabric_clk 263.5 ps, 16.4 ps; tck 260.5 ps, 1.7 ps | tile R019, top R049 |
 | Tile cells (planned) | about 28,000 | 17,835 synthesized, 18,431 placed | R019 |
-| Top's own cells (planned) | about 18,000 | 91,885 synthesized, and 115,456 placed with the tree, repair and ECO buffers: an overrun of the plan | R044 |
-| All cells, both levels | about 242,000 | 262,904 placed (8 tiles and the top) | R044, `make ci-slvt` |
+| Top's own cells (planned) | about 18,000 | 102,772 synthesized, and 130,827 placed with the tree, repair and ECO buffers: an overrun of the plan | R049 |
+| All cells, both levels | about 242,000 | 278,275 placed (8 tiles and the top) | R049, `make ci-slvt` |
 | Tile utilization (over the L shape) | 58% | 58.17% routed | R019, `make ci-tile-floorplan` on the routed DEF |
 | Tile size | two bump pitches tall; goal 5,400 um2 | 66.96 x 80 um (5,356.8 um2), notch 16.74 x 20 um | R019 |
-| Die | goal 80,500 um2 | 292.464 x 275.02 um (80,433 um2), spine 115.02 um | R044 |
+| Die | goal 80,500 um2 | 292.464 x 275.02 um (80,433 um2), spine 115.02 um, rows 68.6% used | R049 |
 | Channels between tiles | at most 10 um | 8.208 um | R019 |
-| Routing | no overflow, no DRC | tile: 0 overflow, 0 markers; top: 0 router markers, 2 gcell edges over the 25% reserve, none over the free tracks (open) | tile R019, top R044 |
-| DRC | no error beyond a stock block's | 0 at both levels; on release 1.4's top, draws at ten seeds cover 406 of its 840 windows (48.3%), 323 of the spine's 360 (89.7%) (open); the tile's draws at nine seeds cover all 54 of its windows that hold its layout | R044, R045, R031 |
-| SLVT share | at most 25% of cells | tile 0.10%, top 1.60%, overall 0.76% | R044, `make ci-slvt` |
-| Scan chains | at most 400 flops | tile 12, longest 299; top 188, longest 392; all shift (own simulation) | R044 |
-| Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.459 mW (its own bench); top 164.50 mW with the tiles (estimate: SRAM power assumed) | tile R019, top R044 |
+| Routing | no overflow, no DRC | tile: 0 overflow, 0 markers; top: 0 router markers, 70 gcell edges over the 25% reserve (120 after repair), none over the free tracks (open) | tile R019, top R049 |
+| DRC | no error beyond a stock block's | 0 at both levels; on release 1.5's top, the run's own draw covers 168 of its 840 windows (20%), and no other seed was drawn (open); the tile's draws at nine seeds cover all 54 of its windows that hold its layout | R049, R031 |
+| SLVT share | at most 25% of cells | tile 0.10%, top 1.35%, overall 0.69% | R049, `make ci-slvt` |
+| Scan chains | at most 400 flops | tile 12, longest 299; top 200, longest 388; all shift (own simulation) | R049 |
+| Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.459 mW (its own bench); top 165.48 mW with the tiles (estimate: SRAM power assumed) | tile R019, top R049 |
 | Static IR drop, tile | 0.5% share | VDD 0.161% (1.12 mV), VSS 0.169% (1.19 mV) | R019 |
-| Static IR drop, top | 1.9% share | VDD 1.30% (9.13 mV), VSS 1.886% (13.20 mV) (estimate, SRAM power assumed) | R044 |
-| Static IR drop, each tile placement at 1.25 x peak | 3% per rail | worst 1.54% (u_tile4 VSS, mirrored, and u_tile0 VSS) | R044, `make ci-ir-placements` |
-| Coverage | 90% lines and branches | tile 100%, 100%; top lines 99.17%, branches 97.10% | R044 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 100%, 90%; top 29 of 30, 20 of 20 (the survivor is below) | tile R019, R043; top R044 |
-| Memory BIST on the routed netlist | passes | `mbist`, and a planted read-destructive fault in each SRAM kind with a coupling fault in `u_ref_arb1`, pass in the sign-off's `gatesim` on the final netlist | R044 |
-| Planted faults (deliberate test bugs) | caught | 3 of 3 | R044 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | tile PASS; top OPEN on the two 'tool:' rows only | tile R043, top R044 |
+| Static IR drop, top | 1.9% share | VDD 1.24% (8.70 mV), VSS 1.814% (12.70 mV) (estimate, SRAM power assumed) | R049 |
+| Static IR drop, each tile placement at 1.25 x peak | 3% per rail | worst 1.45% (u_tile7 VSS) | R049, `make ci-ir-placements` |
+| Coverage | 90% lines and branches | tile 100%, 100%; top lines 99.08%, branches 97.07% | R049 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 100%, 90%; top 29 of 30, 20 of 20 (the survivor is below) | tile R019, R048; top R049 |
+| Memory BIST on the routed netlist | passes | `mbist`, and a planted read-destructive fault in each SRAM kind with a coupling fault in `u_ref_arb1`, pass in the sign-off's `gatesim` on the final netlist | R049 |
+| Planted faults (deliberate test bugs) | caught | 3 of 3 | R049 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | tile PASS; top OPEN on the two 'tool:' rows only | tile R048, top R049 |
 
 ![Top VSS drop](doc/images/rce_top_ir_VSS.png)
 
 The map shows the top's VSS drop at each cell pin at the peak load (run
-R044), white at none and red at the top's 1.9% share. The worst drop,
-1.886%, is ringed at the spine's west end. It is an estimate, because it
+R049), white at none and red at the top's 1.9% share. The worst drop,
+1.814%, is ringed at the spine's east end. It is an estimate, because it
 rests on the SRAMs' assumed power. `doc/ir_maps.rst` holds the maps of both
 levels and rails with their captions.
 
@@ -120,23 +119,24 @@ speed is covered by two means, and no at-speed simulation with delays is
 made:
 
 - static timing in the `mbist` mode at SS and FF with extracted
-  parasitics: setup +52.9 ps at SS, hold +2.9 ps at FF, in the sign-off
-  (run R044) and in the flat timing with the tiles' netlists;
+  parasitics: setup +67.6 ps at SS and hold +2.3 ps at FF in the sign-off
+  (run R049), and +67.5 and +2.0 ps in the flat timing with the tiles'
+  netlists;
 - simulation of the final routed netlist without delays, in the
-  sign-off's `gatesim` (run R044): `+test=mbist` passes with all seven
+  sign-off's `gatesim` (run R049): `+test=mbist` passes with all seven
   SRAMs, and `+test=mbist_fault` detects a planted dynamic
   read-destructive fault in one SRAM of each kind (`u_pending_arb`,
   `u_ref_arb0`, `u_traceback1` SRAM 1), each from four start states.
   Since run R023 the first of those runs also plants a coupling fault in
   `u_ref_arb1` that only the run's last read sees; it passes on the final
-  netlist too (R026, R033, R040, R044).
+  netlist too (R026, R033, R040, R044, R049).
 
 Open items are listed in `signoff/pending`, with their figures and causes.
 Two of them are limits of the sign-off command (rows whose reason starts
 with 'tool:'): its placement and macros checks judge each tile by its
 bounding box, and so count the top's notch cells, which the L-shaped tile
-leaves room for, as overlaps (8 and 8 findings, and 78,287 overlaps, in
-R044, with the sign-off command at version 1.6d). The project's outline
+leaves room for, as overlaps (8 and 8 findings, and 78,256 overlaps, in
+R049, with the sign-off command at version 1.6d). The project's outline
 check (`flow/top_check_outline.py`, and `checks/floorplan_targets.py
 --level rce_top`) stands in for them: every
 notch stage lies in its own notch and no other top cell lies inside a
@@ -144,87 +144,86 @@ tile's L outline.
 
 Open items and known weaknesses:
 
-- Global routing of the top leaves 2 gcell edges over the router's 25%
-  reserve (R044), each by one track, none short of free tracks; detailed
-  routing is clean: a horizontal edge at (180.1, 103.2) um, south of the
-  reference SRAMs, and a vertical one at (108.9, 83.2) um, by the south
-  tiles' pin edge. Their cause has not been traced on this layout. The
-  layout of run R043, with the same RTL and narrower M8 straps, left 1,
-  and release 1.3's 2 at other places: single edges move from layout to
-  layout. Release 1.2's 2 (R033) stood under VSS straps at the stacks
-  that join the rails to them, whose pads on M3 and M5 take seven and
-  five tracks (run R035). Two-cut stacks cleared those (runs R035, R036)
-  but took the VSS drop over its share at the die's east end (R036,
+- Global routing of the top leaves 70 gcell edges over the router's 25%
+  reserve, 120 after repair (R049), each by one to three tracks, none short
+  of free tracks; detailed routing is clean. They lie along tile 1's pin
+  edge, west of the north reference SRAM, and between the south traceback
+  pair and the pin edges of tiles 5 and 6, among the gated clocks of the
+  fetch unit's banks and queues. Release 1.4 left 2 with its rows 61.4%
+  used; release 1.5's rows are 68.6% used, and the die goal leaves no room
+  to lower that. Release 1.2's 2 (R033) stood under VSS straps at the
+  stacks that join the rails to them, whose pads on M3 and M5 take seven
+  and five tracks (run R035). Two-cut stacks cleared those (runs R035,
+  R036) but took the VSS drop over its share at the die's east end (R036,
   R037), so the grid keeps four-cut stacks. Earlier traces and fixes are
   in runs R029 to R032.
-- The top's VSS drop is 13.20 mV against the 13.3 mV share (1.886% of
-  1.9%, R044), 0.10 mV of margin, at the spine's west end, 72 um from the
-  nearest VSS bump column. The denser spine of this release took it to
-  13.73 mV with the grid of release 1.3 (run R043); the M8 straps, 2.0 um
-  on a 6.0 um pitch, are the deck's widest. Only the sign-off judges the
-  drop.
+- The top's VSS drop is 12.70 mV against the 13.3 mV share (1.814% of
+  1.9%, R049), 0.60 mV of margin, at the spine's east end, 61 um beyond
+  the last VSS bump column. With release 1.4's grid the new RTL took it to
+  13.36 mV at the west end (run R048); the bump columns now stand 4 um
+  further west, and every rail stack is kept from 20 um beyond a net's
+  outermost column. The M8 straps, 2.0 um on a 6.0 um pitch, are the
+  deck's widest. Only the sign-off judges the drop.
 - One mutant of the top's draw survives: the input port's PEEK decode,
   which is proved equal at `rce_input`'s ports under the interface's input
   rules by k-induction (run R015, `tools/mutant_equiv.sh`); the
   equivalence checker could not decide it. The four control survivors of
   R019 are caught since run R023, by the case `lane_diagonals` and a
   planted coupling fault.
-- The top's hold at FF is +2.9 ps in the sign-off (R044; +2.6 ps in
-  R040, +2.5 ps in R026 and R033), with the ECO aiming 5 ps. Setup at SS
-  is +52.9 ps (+95.0 ps in R040).
+- The top's hold at FF is +2.3 ps in the sign-off and +2.0 ps in the flat
+  timing (R049; +2.9 ps in R044, +2.6 ps in R040), with the ECO aiming 5
+  ps. Setup at SS is +67.6 ps (+52.9 ps in R044).
 - The realigner leaves the words of a window slot above the segment's
   last valid word as they were. Dispatch never reads them and traceback
   masks bases outside the valid range, so records are unchanged, but a
   future reader of whole windows must mask them too.
-- The record interval misses (2L + B)/2 at some draws of 62-base
-  segments and for reads of mixed segment lengths (`make throughput`, not
-  in the sign-off's list of runs, fails; run R047). At 62 and 63 bases each
-  group's three reference slots are each held about 480 cycles, the 3 x 160
-  that the lanes give, and the realigner's write queues fill while their
-  group's port serves dispatch reads; a slow fill in one draw of eight
-  takes the interval to 81.03 cycles. Reads cut 108 + 61 + 61 come 100.88
-  cycles a segment apart against 94.67; with a fourth slot and deeper
-  queues (a trial, not in the design) the lanes score back to back and
-  the records still leave at about 100.8, so that limit lies in traceback
-  and the encoder. Below about 56 bases the 32 outstanding bursts set the
-  rate, at 71 to 73 cycles a segment.
-- The top's cells ask for a 121.23 um spine at the plan's 58% row use;
+- A segment followed in its group by one shorter than about (L - 43)/2
+  bases slows the record interval, because the group's forward pass of the
+  short one waits for the walk of the long one, which holds the other
+  direction SRAM of the pair: reads of 108 and 15 bases in turn come 87.61
+  cycles apart against a mean of 79.5 (`+test=short_after_long`, outside
+  the sign-off's list, run R048). A third direction SRAM a lane would mend
+  it, and the design keeps its seven SRAMs. Below about 56 bases the 32
+  outstanding bursts set the rate, at 71 to 73 cycles a segment.
+- The top's cells ask for a 134.46 um spine at the plan's 58% row use;
   the floorplan keeps the die within its 80,500 um2 goal, so the spine
-  stays at 115.02 um and its rows are 61.4% used (run R044).
+  stays at 115.02 um and its rows are 68.6% used (run R049). Placement
+  raises its own target density to about 0.81 to fit.
+- At 62 bases a group's slots are held about 480 cycles of the 4 x 160
+  that they give. With a read latency of 4 fabric cycles the eight 62-base
+  draws read 79.56 to 80.16 cycles, 0.34 under the bench's limit at the
+  slowest (run R048).
 - The tile's power is that of its own bench (9.46 mW), 3.7% under a tile's
   power in the top's peak run (run R011, 9.83 mW).
 - The SRAMs are black boxes in the GDS, in DRC and in LVS, and their power
   is the specification's estimate, counted on top of their Liberty power,
   so the top's power and drops are high estimates.
-- The sign-off's DRC samples 168 of the top's 840 windows a run.
-  On release 1.4's layout, ten draws (R044's own and seeds 2, 3 and 5 to
-  11) cover 406 windows (48.3%), with 0 markers in judged rules (runs
-  R044, R045): 323 of the spine's 360 (89.7%), where the top's own cells
-  stand, and 83 of the 480 in the tile rows, whose tiles are drawn at
-  their own level. The other 434 windows are not drawn, and each new draw
-  adds fewer (7 at seed 9). The release 1.3 draws (runs R040, R041) no
-  longer stand for the new placement, routing and M8 straps. The tile's
-  own layout, unchanged, was drawn at its level at nine seeds: all 54 of
-  its 56 windows that hold it (the other two lie wholly in the notch), 0
-  judged markers (run R031).
+- The sign-off's DRC samples 168 of the top's 840 windows a run. On
+  release 1.5's layout only the run's own draw was made, 0 markers in
+  judged rules (run R049); the other 672 windows are not drawn. On
+  release 1.4's layout, ten draws covered 406 windows (48.3%) with 0
+  judged markers (runs R044, R045), but they no longer stand for the new
+  placement and routing. The tile's own layout, unchanged, was drawn at
+  its level at nine seeds: all 54 of its 56 windows that hold it (the
+  other two lie wholly in the notch), 0 judged markers (run R031).
 - The placement and macros checks were run again at version 1.6d of the
-  sign-off command on the layouts of releases 1.2, 1.3 and 1.4 (runs
-  R033, R040, R044): the same findings, so both 'tool:' rows stay.
-- Reads with no place in the reference, all sent through traceback, keep
-  the lanes busy in only 78% of the cycles, because the traceback walk
-  waits for the encoder (run R011). The bench's `+test=long_traceback`,
-  which is not in the sign-off's list of runs, measures such reads at
-  163.64 cycles a segment both before and after release 1.4's mend (run
-  R042).
+  sign-off command on the layouts of releases 1.2 to 1.5 (runs R033,
+  R040, R044, R049): the same findings, so both 'tool:' rows stay.
+- Reads with no place in the reference, all sent through traceback with
+  about 54 edits a path, come 126.03 cycles a segment apart
+  (`+test=long_traceback`, not in the sign-off's list of runs, run R048;
+  163.64 with two-cycle walk steps). Paths with more up and left steps
+  than that can still set the rate.
 - Zero-delay simulation cannot show the reset-level races that release
   1.3 mended; the sign-off's crossings check stands for them (runs R039,
-  R044).
+  R049).
 - A reference slot is released when traceback accepts its best
   candidate, before the best window's words are read. No write reaches
   the slot first, because traceback's reads outrank the window writes on
   the SRAM's port from that cycle to the last grant; an assertion in
-  `rce_traceback_load` checks that the read request holds until then,
-  in simulation only.
+  `rce_traceback_load` checks that the read request holds until then, and
+  one in `rce_fetch` that slots are freed in assignment order, which the
+  ring of words relies on, in simulation only.
 - The sign-off's bench list holds at most 12 runs, and has 12. A fabric
   reset that lands while the realigner holds a look-ahead beat is run
   outside it, as `+test=fabric_reset +seed=2`, which passes on the RTL
@@ -247,7 +246,7 @@ lock,design,bench,mutants`), the tile's flow through routing with a check
 of its logs, the equivalence of the placed tile to its RTL, the early
 sign-off of both levels, and the project's own checks in `checks/` with
 their self-test. The last CI run from a fresh clone (`.ci/run` with an
-empty `HOME`), on commit `4dee0e1`, passed 14 of 14 steps in 21 minutes on
+empty `HOME`), on commit `881e7d7`, passed 14 of 14 steps in 17 minutes on
 five cores. Later commits change records and documents only. Other
 targets:
 
@@ -264,7 +263,7 @@ targets:
 | `make check-flat-timing` | Flat timing of the top with the tiles' netlists and parasitics, each mode at SS and FF, from the sign-off runs' outputs |
 | `make check-top-clock`, `make ci-tile-clock` | Insertion delay and skew of each clock on the routed levels |
 | `make ci-ir-placements` | IR drop at each of the eight tile placements at 1.25 times peak power |
-| `make ir-maps TILE_RUN=R043 TOP_RUN=R044` | The IR maps in `doc/images/` and their captions in `doc/ir_maps.rst`, from the last sign-off runs |
+| `make ir-maps TILE_RUN=R048 TOP_RUN=R049` | The IR maps in `doc/images/` and their captions in `doc/ir_maps.rst`, from the last sign-off runs |
 | `make images-final` | The routed pictures in `doc/images/` |
 | `make throughput` | The bench's `+test=throughput` in the simulator, outside the sign-off's list: the record interval at eight draws of 62-base segments and at 230-base reads, with its misses; `THROUGHPUT_ARGS=+latency=4` sets another read latency |
 | `make ir-top` | The flow's IR estimate on the placed top, at an assumed 1.5 W/mm2, or with `IR_POWER` (a power report) and `IR_TILE_MW` at each cell's power; `IR_REGRID=1` rebuilds the grid from the settings first. Only the sign-off judges the drop |
