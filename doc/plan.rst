@@ -101,8 +101,8 @@ band width the interval is ``(216 + B)/2`` cycles. With mixed lengths each
 group's traceback must keep up with its lanes where a long segment is
 followed by a short one, which the walk's one-cycle diagonal steps allow
 (Traceback): reads cut into 108, 61 and 61 bases come 94.72 cycles a
-segment apart, against the mean of 94.67 (run R048; 100.88 with two-cycle
-steps and three slots, run R047). A group's traceback falls behind when a
+segment apart, against the mean of 94.67 (run R048). A group's traceback
+falls behind when a
 segment of ``L`` bases is followed in the group by one shorter than about
 ``(L - 43)/2``, since the forward pass of the short one then waits for the
 walk of the long one: reads of 108 and 15 bases in turn come 87.61 cycles
@@ -155,9 +155,7 @@ through the fill, about 224 cycles at 62 bases, the dispatch's launch,
 ``B + 34`` cycles ahead of the lanes' cycle 0, and scoring, together ``2L
 + 105`` cycles, and the select, 27 cycles: about 480 cycles at 62 bases,
 against the 4 x 160 cycles that four slots give a group at ``(2L +
-B)/2``. With three slots of 80 words the hold took all of the 3 x 160, and
-a slow fill cost rate: one draw of eight came at 81.03 cycles a segment
-(run R047). Each SRAM sees 80 writes and 85 reads per 252 cycles at 108
+B)/2``; three would leave a slow fill no room (run R047). Each SRAM sees 80 writes and 85 reads per 252 cycles at 108
 bases, 66% of its port, and 64 writes and 69 reads per 186 cycles at 75
 bases, 72%.
 
@@ -169,9 +167,9 @@ spans two beats while the window before writes its last words, so that
 windows follow without a gap. Each group's write queue holds 32 words, so
 that the realigner runs on through two dispatch bursts, 16 reads each, in
 one segment's fill, and into the other group's segment while this one
-drains. With 16 words and a fourth slot, the queue filled at 62 bases and
-the realigner, not the slots, set the rate (run R047). Eight draws of
-62-base segments come 79.47 to 79.78 cycles apart (run R048).
+drains. A queue of 16 words fills at 62 bases, and the realigner then
+sets the rate (run R047). Eight draws of 62-base segments come 79.47 to
+79.78 cycles apart (run R048).
 
 Scoring tile
 ------------
@@ -264,13 +262,12 @@ data just read, and read data must go straight into a register, so a word
 is decoded two cycles after its read. In the cycle before it decodes a
 word, the walk therefore reads the word two addresses below it, which a
 diagonal step needs next: diagonal steps take one cycle each, and an up or
-left step two, as every step did before run R048. A walk of ``L`` diagonal
-steps then takes about ``L`` cycles, so the forward pass of a short segment
-no longer waits for the walk of a long one before it: with two cycles a
-step, reads cut 108 + 61 + 61 came 100.8 cycles a segment apart (run
-R047). A path with many indels takes longer and stalls the group's next
-traceback, which lowers throughput but loses nothing: reads with about 54
-edits a path come 126.03 cycles apart (163.64 with two cycles a step).
+left step two. A walk of ``L`` diagonal steps then takes about ``L``
+cycles, so that the forward pass of a 61-base segment does not wait for
+the walk of a 108-base one before it, which two-cycle steps would make
+it do (run R047). A path with many indels takes longer and stalls the
+group's next traceback, which lowers throughput but loses nothing: reads
+with about 54 edits a path come 126.03 cycles apart (run R048).
 
 Memories
 --------
@@ -402,10 +399,8 @@ below 95%. The tile is tested where it stands in the top's bench, so its
 power is that of ``u_tile0`` over the same span. Reads that have no place
 in the reference, sent with the threshold at 255 so that they go through
 traceback, do not keep the lanes busy. Their paths hold about 54 edits each,
-and each up or left step of the walk takes two cycles: with two-cycle
-diagonal steps as well, a segment took 161 cycles and the lanes scored in
-78% of the cycles (run R011), and with one-cycle diagonal steps it takes
-126.03 (run R048).
+and each up or left step of the walk takes two cycles: a segment takes
+126.03 cycles (run R048).
 
 Clocks and modes
 ----------------

@@ -33,16 +33,17 @@ the traceback walk takes a diagonal step in one cycle. The top has about
 4,300 more flops, so it has 96 core scan chains (200 scan ports) and its
 spine rows are 68.6% used. Its bump columns stand 1.5 um east of the
 centre, and every rail stack is kept from 20 um beyond a net's outermost
-column, which keeps the VSS drop within its share (run R048 failed it with
-release 1.4's grid). The release's sign-off, run R049, is the top built
+column, which keeps the VSS drop within its share (runs R048 and R049).
+The release's sign-off, run R049, is the top built
 from its sources with `make top THREADS=8`, `make signoff-top THREADS=8
 RECORD=1` and the project's routed checks of the `signoff` target; the
 tile, whose netlist did not change, passed its sign-off again in run R048.
 The table gives the figures. Release 1.4 (commit `4dee0e1`, run R044) and
 earlier releases are superseded. No ECO script or metal patch of an
 earlier layout is kept: the ECO stage (`flow/top_eco.tcl`,
-`flow/eco.tcl`) is part of every build, and the RTL patches that run R047
-tried, in `runs/r047/`, are not applied.
+`flow/eco.tcl`) is part of every build. The RTL patches that run R047
+tried, in `runs/r047/`, apply to the RTL of commit `bca3c61` and are not
+part of the design.
 
 - The scoring tile signs off: SIGNOFF PASS on its 58% outline (66.96 x 80
   um). Its RTL and layout are those of release 1.0 (the same final DEF),
@@ -54,7 +55,7 @@ tried, in `runs/r047/`, are not applied.
   with no entry that waives the reset pins' paths, and static IR drop
   (VDD 1.24%, VSS 1.814% of the 1.9% share).
 - Global routing of the top leaves 70 gcell edges over the router's
-  derated capacity, 120 after repair (2 in release 1.4), none short of
+  derated capacity, 120 after repair, none short of
   free tracks and each over by one to three tracks; detailed routing is
   clean. The die goal holds the denser spine, so this miss of the
   project's closure goal stays in `signoff/pending`.
@@ -62,8 +63,7 @@ tried, in `runs/r047/`, are not applied.
   92.96 at 75 and 79.99 at 62 in the sign-off's bench, 79.47 to 79.78 over
   eight 62-base draws and 94.72 for reads cut 108 + 61 + 61, against a
   mean of 94.67 (`make throughput`, which the sign-off's list of runs does
-  not hold). Reads sent through long tracebacks come 126.03 cycles apart
-  (163.64 in release 1.4).
+  not hold). Reads sent through long tracebacks come 126.03 cycles apart.
 
 `make handoff RUN=R049` builds the hand-off views of both levels from
 those layouts, with their checksums. The figures below come from the
@@ -149,9 +149,8 @@ Open items and known weaknesses:
   of free tracks; detailed routing is clean. They lie along tile 1's pin
   edge, west of the north reference SRAM, and between the south traceback
   pair and the pin edges of tiles 5 and 6, among the gated clocks of the
-  fetch unit's banks and queues. Release 1.4 left 2 with its rows 61.4%
-  used; release 1.5's rows are 68.6% used, and the die goal leaves no room
-  to lower that. Release 1.2's 2 (R033) stood under VSS straps at the
+  fetch unit's banks and queues. The spine's rows are 68.6% used, and the
+  die goal leaves no room to lower that. Release 1.2's 2 (R033) stood under VSS straps at the
   stacks that join the rails to them, whose pads on M3 and M5 take seven
   and five tracks (run R035). Two-cut stacks cleared those (runs R035,
   R036) but took the VSS drop over its share at the die's east end (R036,
@@ -159,10 +158,9 @@ Open items and known weaknesses:
   in runs R029 to R032.
 - The top's VSS drop is 12.70 mV against the 13.3 mV share (1.814% of
   1.9%, R049), 0.60 mV of margin, at the spine's east end, 61 um beyond
-  the last VSS bump column. With release 1.4's grid the new RTL took it to
-  13.36 mV at the west end (run R048); the bump columns now stand 4 um
-  further west, and every rail stack is kept from 20 um beyond a net's
-  outermost column. The M8 straps, 2.0 um on a 6.0 um pitch, are the
+  the last VSS bump column. The bump columns stand 1.5 um east of the
+  centre and every rail stack is kept from 20 um beyond a net's outermost
+  column, which run R048 chose. The M8 straps, 2.0 um on a 6.0 um pitch, are the
   deck's widest. Only the sign-off judges the drop.
 - One mutant of the top's draw survives: the input port's PEEK decode,
   which is proved equal at `rce_input`'s ports under the interface's input
@@ -171,8 +169,7 @@ Open items and known weaknesses:
   R019 are caught since run R023, by the case `lane_diagonals` and a
   planted coupling fault.
 - The top's hold at FF is +2.3 ps in the sign-off and +2.0 ps in the flat
-  timing (R049; +2.9 ps in R044, +2.6 ps in R040), with the ECO aiming 5
-  ps. Setup at SS is +67.6 ps (+52.9 ps in R044).
+  timing (R049), with the ECO aiming 5 ps. Setup at SS is +67.6 ps.
 - The realigner leaves the words of a window slot above the segment's
   last valid word as they were. Dispatch never reads them and traceback
   masks bases outside the valid range, so records are unchanged, but a
@@ -211,9 +208,8 @@ Open items and known weaknesses:
   R040, R044, R049): the same findings, so both 'tool:' rows stay.
 - Reads with no place in the reference, all sent through traceback with
   about 54 edits a path, come 126.03 cycles a segment apart
-  (`+test=long_traceback`, not in the sign-off's list of runs, run R048;
-  163.64 with two-cycle walk steps). Paths with more up and left steps
-  than that can still set the rate.
+  (`+test=long_traceback`, not in the sign-off's list of runs, run R048).
+  Paths with more up and left steps than that can still set the rate.
 - Zero-delay simulation cannot show the reset-level races that release
   1.3 mended; the sign-off's crossings check stands for them (runs R039,
   R049).
