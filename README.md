@@ -25,8 +25,10 @@ levels after placement, and the IR maps of both levels; `make images`,
 Release 1.5 is commit `fe129c5`, with the RTL frozen at commit
 `2537175`, the layout's inputs those of commit `53348cf` and the
 sign-off's power sources those of commit `881e7d7`; the commits between
-add a bench case, records, pictures, report excerpts and documents. Segments of one length and of mixed lengths now
-follow the lanes' (2L + B)/2 (runs R047 and R048): each group's reference
+add a bench case, records, pictures, report excerpts and documents.
+Segments of one length, and reads cut into segments of mixed lengths,
+follow the lanes' (2L + B)/2 (runs R047 and R048), though a segment that
+follows a far longer one in its group is slower (below). Each group's reference
 SRAM holds four slots of up to 4 words a window (three of 5) round a ring
 of 16 words a candidate, the realigner's write queues hold 32 words, and
 the traceback walk takes a diagonal step in one cycle. The top has about
