@@ -223,7 +223,9 @@ folder under ``tests/cases`` or the layout run that covers it.
        tiles' rows; the tile's own draws at seeds 2 to 9 cover every
        window that holds its layout (54 of 56), 0 judged markers; on the release 1.2 layout, seeds 2 to 12 beside R033's draw: 421
        of 840 (50.1%, runs R033 and R038), 325 of the spine's 360
-       (90.3%), 0 judged markers
+       (90.3%), 0 judged markers; on the release 1.5 layout, seeds 2, 7,
+       5 and 3 beside R049's draw: 358 of 840 (42.6%, run R050), 304 of
+       the spine's 360 (84.4%), 0 judged markers
    * - R4-1
      - With a fourth reference slot a group, 32-word write queues and their
        descriptors, the top's cells ask for a 134.46 um spine at 58% row

@@ -672,7 +672,7 @@ The block has these other limits:
 .. |TOP_CHAIN| replace:: 388 flops
 .. |PLACEMENT_FLAGS| replace:: 8 and 8
 .. |MACRO_OVERLAPS| replace:: 78,256
-.. |DRC_WINDOWS| replace:: one draw on this layout covers 168 of them, with no marker in a judged rule
+.. |DRC_WINDOWS| replace:: five draws on this layout cover 358 of them, with no marker in a judged rule
 .. |HOLD_WNS| replace:: +2.3 ps
 .. |SETUP_WNS| replace:: +67.6 ps
 .. |GRT_OVERFLOW| replace:: 70 gcell edges, 120 after repair

@@ -510,3 +510,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - 70, then 120
      - 0
      - 292.464 x 275.02 um
+   * - R050
+     - 53348cf
+     - top, ``drc`` at seeds 2, 7, 5 and 3 on release 1.5's layout
+     - 358 of 840 windows drawn with R049's (42.6%), 304 of the spine's 360 (84.4%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 292.464 x 275.02 um

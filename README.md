@@ -91,7 +91,7 @@ run was not measured again.
 | Die | goal 80,500 um2 | 292.464 x 275.02 um (80,433 um2), spine 115.02 um, rows 68.6% used | R049 |
 | Channels between tiles | at most 10 um | 8.208 um | R019 |
 | Routing | no overflow, no DRC | tile: 0 overflow, 0 markers; top: 0 router markers, 70 gcell edges over the 25% reserve (120 after repair), none over the free tracks (open) | tile R019, top R049 |
-| DRC | no error beyond a stock block's | 0 at both levels; on release 1.5's top, the run's own draw covers 168 of its 840 windows (20%), and no other seed was drawn (open); the tile's draws at nine seeds cover all 54 of its windows that hold its layout | R049, R031 |
+| DRC | no error beyond a stock block's | 0 at both levels; on release 1.5's top, draws at five seeds cover 358 of its 840 windows (42.6%), 304 of the spine's 360 (84.4%) (open); the tile's draws at nine seeds cover all 54 of its windows that hold its layout | R049, R050, R031 |
 | SLVT share | at most 25% of cells | tile 0.10%, top 1.35%, overall 0.69% | R049, `make ci-slvt` |
 | Scan chains | at most 400 flops | tile 12, longest 299; top 200, longest 388; all shift (own simulation) | R049 |
 | Power at the peak load (all 32 lanes scoring, bench `+test=peak`) | reported | tile 9.459 mW (its own bench); top 165.48 mW with the tiles (estimate: SRAM power assumed) | tile R019, top R049 |
@@ -198,11 +198,11 @@ Open items and known weaknesses:
   is the specification's estimate, counted on top of their Liberty power,
   so the top's power and drops are high estimates.
 - The sign-off's DRC samples 168 of the top's 840 windows a run. On
-  release 1.5's layout only the run's own draw was made, 0 markers in
-  judged rules (run R049); the other 672 windows are not drawn. On
-  release 1.4's layout, ten draws covered 406 windows (48.3%) with 0
-  judged markers (runs R044, R045), but they no longer stand for the new
-  placement and routing. The tile's own layout, unchanged, was drawn at
+  release 1.5's layout, five draws (R049's own and seeds 2, 7, 5 and 3)
+  cover 358 windows (42.6%), with 0 markers in judged rules (runs R049,
+  R050): 304 of the spine's 360 (84.4%), where the top's own cells stand,
+  and 54 of the 480 in the tile rows, whose tiles are drawn at their own
+  level. The other 482 windows are not drawn. The tile's own layout, unchanged, was drawn at
   its level at nine seeds: all 54 of its 56 windows that hold it (the
   other two lie wholly in the notch), 0 judged markers (run R031).
 - The placement and macros checks were run again at version 1.6d of the
