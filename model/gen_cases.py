@@ -618,11 +618,11 @@ def case_config_change():
     case = Case("config_change", 1004, """
 Configuration changes between reads: window (0 and 40 clamp to 1 and 15),
 band offset, threshold, index_log2 (10, 12, 13, and 31 and 25, which clamp
-to 24: two reads have a minimizer with hash bits 23 and 24 set, whose
-bucket, at an index base of 0xF8000000, wraps round 2^32 to low memory),
-index and reference bases with ignored low bits, and ref_length. A one-beat
-packet is dropped, one packet has extra beats, and six packets follow each
-other with no read between them.
+to 24), index and reference bases with ignored low bits, and ref_length. A
+one-beat packet is dropped, one packet has extra beats, and six packets
+follow each other with no read between them. The last two reads, at
+index_log2 25, have a minimizer with hash bits 23 and 24 set, whose bucket,
+at an index base of 0xF8000000, wraps round 2^32 to low memory.
 """)
     main = case.add_reference(REF_MAIN, 65536)
     second = case.add_reference(REF_SECOND, 32768)
@@ -663,24 +663,6 @@ other with no read between them.
             if found == 2:
                 break
 
-    # index_log2 25, just over the clamp, takes bit 23 of the hash and not bit
-    # 24: with an index base of 2^32 - 2^27 the bucket of a hash with both bits
-    # set wraps round to low memory, and with bit 23 dropped or bit 24 kept it
-    # would lie past the memory image
-    case.configure(window=15, index_log2=25, ref_length=65536, index_base=0xF8000000, ref_base=REF_MAIN)
-    found = 0
-    for start in range(0, 65000):
-        bases = main[start:start + 25]
-        selections = rm.select_minimizers(bases, 15)
-        word = rm.bucket_word(case.config, selections[0][0])
-        if len(selections) == 1 and 0x6000 <= word < IMAGE_WORDS and (selections[0][0] >> 23) & 3 == 3 \
-                and word not in case.buckets:
-            case.index_read(case.send_read(bases), list(range(start, start + 25)))
-            found += 1
-            if found == 2:
-                break
-    assert found == 2, "no read has a minimizer with bits 23 and 24 set whose bucket lies in free words"
-
     case.configure(window=5, band_offset=0, threshold=5, ref_length=65536,
                    index_base=INDEX_MAIN, ref_base=REF_MAIN)
     aligned_reads(main, 3)
@@ -702,6 +684,25 @@ other with no read between them.
                    index_base=INDEX_MAIN, ref_base=REF_MAIN)
     aligned_reads(main, 4)
     case.index_read(case.send_read(case.junk(108)))
+
+    # Last, so that the reads above keep their draws: index_log2 25, just
+    # over the clamp, takes bit 23 of the hash and not bit 24. With an index
+    # base of 2^32 - 2^27 the bucket of a hash with both bits set wraps round
+    # to low memory, and with bit 23 dropped or bit 24 kept it would lie past
+    # the memory image.
+    case.configure(window=15, index_log2=25, ref_length=65536, index_base=0xF8000000, ref_base=REF_MAIN)
+    found = 0
+    for start in range(0, 65000):
+        bases = main[start:start + 25]
+        selections = rm.select_minimizers(bases, 15)
+        word = rm.bucket_word(case.config, selections[0][0])
+        if len(selections) == 1 and 0x6000 <= word < IMAGE_WORDS and (selections[0][0] >> 23) & 3 == 3 \
+                and word not in case.buckets:
+            case.index_read(case.send_read(bases), list(range(start, start + 25)))
+            found += 1
+            if found == 2:
+                break
+    assert found == 2, "no read has a minimizer with bits 23 and 24 set whose bucket lies in free words"
     return case
 
 
