@@ -671,7 +671,7 @@ The block has these other limits:
 .. |TILE_CHAIN| replace:: 299 flops
 .. |TOP_CHAIN| replace:: 388 flops
 .. |PLACEMENT_FLAGS| replace:: 8 and 8
-.. |MACRO_OVERLAPS| replace:: 78,256
+.. |MACRO_OVERLAPS| replace:: 78,242
 .. |DRC_WINDOWS| replace:: five draws on this layout cover 358 of them, with no marker in a judged rule
 .. |HOLD_WNS| replace:: +2.3 ps
 .. |SETUP_WNS| replace:: +67.6 ps

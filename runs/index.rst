@@ -520,3 +520,13 @@ the sign-off deck's markers in rules that stock blocks keep.
      - n/a
      - 0
      - 292.464 x 275.02 um
+   * - R051
+     - cbfcc13, e6ce1b0
+     - top and tile, built again from an empty build folder; bench case ``config_change`` with two reads at index_log2 25; sign-off of both levels and routed checks
+     - tile SIGNOFF PASS; top SIGNOFF OPEN on the two 'tool:' rows, every figure as in R049, coverage 99.08% and 97.06%
+     - +67.6 ps
+     - 0
+     - +2.3 ps
+     - 70, then 120
+     - 0
+     - 292.464 x 275.02 um

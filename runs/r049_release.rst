@@ -22,7 +22,7 @@ in run R048 because the package that it shares with the top changed::
     CHECK PASS ir_placements
 
 The placement and macros checks stay open on their 'tool:' rows (8 and 8
-findings, 78,256 overlaps). The IR check passed 2 of 2::
+findings, 78,242 overlaps). The IR check passed 2 of 2::
 
     ir drop/VDD 1.2431 % (at most 1.9), 8.7 mV at clkbuf_leaf_432_core_clk (221.292, 84.05)
     ir drop/VSS 1.8144 % (at most 1.9), 12.7 mV at clkbuf_leaf_365_core_clk (287.766, 130.76)

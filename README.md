@@ -40,6 +40,12 @@ The release's sign-off, run R049, is the top built
 from its sources with `make top THREADS=8`, `make signoff-top THREADS=8
 RECORD=1` and the project's routed checks of the `signoff` target; the
 tile, whose netlist did not change, passed its sign-off again in run R048.
+Commits `cbfcc13` and `e6ce1b0` add two reads at index_log2 25 to the
+bench case `config_change`, which a configuration slot that clamped
+index_log2 to 23 instead of 24 would send past the memory image; run R051
+built both levels again from an empty build folder on those commits and
+signed them off, with the figures of R048 (tile) and R049 (top), the
+top's branch coverage at 97.06%.
 The table gives the figures. Release 1.4 (commit `4dee0e1`, run R044) and
 earlier releases are superseded. No ECO script or metal patch of an
 earlier layout is kept: the ECO stage (`flow/top_eco.tcl`,
@@ -49,7 +55,7 @@ part of the design.
 
 - The scoring tile signs off: SIGNOFF PASS on its 58% outline (66.96 x 80
   um). Its RTL and layout are those of release 1.0 (the same final DEF),
-  and it passed again in R048.
+  and it passed again in R048 and R051.
 - The top is open only on the two rows of `signoff/pending` whose reason
   starts with 'tool:' (the placement and macros checks read each tile by
   its bounding box, and so count the notch cells); SIGNOFF OPEN, not
@@ -98,11 +104,11 @@ run was not measured again.
 | Static IR drop, tile | 0.5% share | VDD 0.161% (1.12 mV), VSS 0.169% (1.19 mV) | R019 |
 | Static IR drop, top | 1.9% share | VDD 1.24% (8.70 mV), VSS 1.814% (12.70 mV) (estimate, SRAM power assumed) | R049 |
 | Static IR drop, each tile placement at 1.25 x peak | 3% per rail | worst 1.45% (u_tile7 VSS) | R049, `make ci-ir-placements` |
-| Coverage | 90% lines and branches | tile 100%, 100%; top lines 99.08%, branches 97.07% | R049 |
+| Coverage | 90% lines and branches | tile 100%, 100%; top lines 99.08%, branches 97.06% | R051 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 100%, 90%; top 29 of 30, 20 of 20 (the survivor is below) | tile R019, R048; top R049 |
 | Memory BIST on the routed netlist | passes | `mbist`, and a planted read-destructive fault in each SRAM kind with a coupling fault in `u_ref_arb1`, pass in the sign-off's `gatesim` on the final netlist | R049 |
 | Planted faults (deliberate test bugs) | caught | 3 of 3 | R049 |
-| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | tile PASS; top OPEN on the two 'tool:' rows only | tile R048, top R049 |
+| Sign-off (`signoff run`) | SIGNOFF PASS at both levels | tile PASS; top OPEN on the two 'tool:' rows only | tile R048, R051; top R049, R051 |
 
 ![Top VSS drop](doc/images/rce_top_ir_VSS.png)
 
@@ -137,8 +143,8 @@ Open items are listed in `signoff/pending`, with their figures and causes.
 Two of them are limits of the sign-off command (rows whose reason starts
 with 'tool:'): its placement and macros checks judge each tile by its
 bounding box, and so count the top's notch cells, which the L-shaped tile
-leaves room for, as overlaps (8 and 8 findings, and 78,256 overlaps, in
-R049, with the sign-off command at version 1.6d). The project's outline
+leaves room for, as overlaps (8 and 8 findings, and 78,242 overlaps, in
+R049 and R051, with the sign-off command at version 1.6d). The project's outline
 check (`flow/top_check_outline.py`, and `checks/floorplan_targets.py
 --level rce_top`) stands in for them: every
 notch stage lies in its own notch and no other top cell lies inside a
@@ -207,7 +213,10 @@ Open items and known weaknesses:
   other two lie wholly in the notch), 0 judged markers (run R031).
 - The placement and macros checks were run again at version 1.6d of the
   sign-off command on the layouts of releases 1.2 to 1.5 (runs R033,
-  R040, R044, R049): the same findings, so both 'tool:' rows stay.
+  R040, R044, R049, R051): the same findings, so both 'tool:' rows stay.
+- `make top` on an empty build folder builds the tile through routing
+  but not its GDS, and stops at the top's GDS merge ("rce_tile has no
+  layout"); `make tile` first, then `make top`, builds both (run R051).
 - Reads with no place in the reference, all sent through traceback with
   about 54 edits a path, come 126.03 cycles a segment apart
   (`+test=long_traceback`, not in the sign-off's list of runs, run R048).
@@ -244,15 +253,15 @@ lock,design,bench,mutants`), the tile's flow through routing with a check
 of its logs, the equivalence of the placed tile to its RTL, the early
 sign-off of both levels, and the project's own checks in `checks/` with
 their self-test. The last CI run from a fresh clone (`.ci/run` with an
-empty `HOME`), on commit `881e7d7`, passed 14 of 14 steps in 17 minutes on
-five cores. Later commits change records and documents only. Other
+empty `HOME`), on commit `e6ce1b0`, passed 14 of 14 steps in 20 minutes on
+five cores (run R051). Later commits change records and documents only. Other
 targets:
 
 | Target | Result |
 |---|---|
 | `make tile` | Tile through routing and GDS, in `build/rce_tile/` |
 | `make tile-views` | Tile LEF and Liberty views for the top |
-| `make top` | Top through routing and GDS, in `build/rce_top/`, with its hand-off views |
+| `make top` | Top through routing and GDS, in `build/rce_top/`, with its hand-off views; on an empty build folder, after `make tile` |
 | `make top-views` | The top's abstract and its SS, TT and FF timing views, in `build/rce_top/handoff/` |
 | `make eco-tile`, `make eco-top` | A level through its ECO stage, the repair of the extracted routed wires (`7_1_eco.odb`), with the figures before and after in `reports/7_1_eco_changes.txt` |
 | `make handoff RUN=R0NN` | Both levels' hand-off views in `build/handoff/`: GDS, LEF, Liberty, netlists, SPEF and a stand-alone SDC for each mode and corner, with `MANIFEST.csv`; the SDCs are read back and compared with the sign-off's slack |
