@@ -284,9 +284,10 @@ check-top-clock: $(TILE_LEF)
 	  MACRO_LEFS='$(TILE_LEF) $(SRAM_LEFS)' SS_LIBS='$(call top_libs,ss)' FF_LIBS='$(call top_libs,ff)' \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) checks/clock_tree.tcl
 
-# Record interval at eight draws of 62-base segments and at reads cut into
-# 108, 61 and 61 bases (+test=throughput, outside the sign-off's list of
-# runs); THROUGHPUT_ARGS adds plusargs, such as +latency=4
+# Record interval at eight draws of 62-base segments, at reads cut into
+# 108, 61 and 61 bases and into 108, 62 and 62, and at reads of 108 and 15
+# bases in turn (+test=throughput, outside the sign-off's list of runs).
+# THROUGHPUT_ARGS adds plusargs, such as +latency=4.
 throughput:
 	@mkdir -p $(BUILD)/throughput
 	@python3 -c "import json; d = json.load(open('designs/rce_top.json')); print('\n'.join(d['files'] + d['bench']['files']))" \

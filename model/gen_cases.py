@@ -518,6 +518,25 @@ up to 8 bases from it, so every segment has 16 candidates.
     return case
 
 
+# Case reads_232: reads cut into segments of 108, 62 and 62
+def case_reads_232():
+    case = Case("reads_232", 30009, """
+Mixed segment lengths for the record interval: 120 reads of 232 bases, each
+cut into segments of 108, 62 and 62, from random places in a 64k-base
+reference with about 1% substitutions. The index has 2^20 buckets. Every
+bucket that a segment touches holds four entries, the true place and others
+up to 8 bases from it, so every segment has 16 candidates.
+""")
+    reference = case.add_reference(REF_HIGH, 65536)
+    case.configure(window=8, band_offset=16, threshold=30, index_log2=20, ref_length=65536,
+                   index_base=INDEX_MAIN, ref_base=REF_HIGH)
+    for _ in range(120):
+        start = case.rng.randrange(100, 65000 - 232)
+        bases, positions = case.sample(reference, start, 232, 2)
+        case.index_read(case.send_read(bases), positions, spread=8)
+    return case
+
+
 # Case short_after_long: reads of 108 and 15 bases in turn
 def case_short_after_long():
     case = Case("short_after_long", 40001, """
@@ -1023,6 +1042,7 @@ CASES = {
     "short_segments_62": case_short_segments_62,
     "long_traceback": case_long_traceback,
     "reads_230": case_reads_230,
+    "reads_232": case_reads_232,
     "short_after_long": case_short_after_long,
     "segments_62_1": segments_62_draw(1),
     "segments_62_2": segments_62_draw(2),
@@ -1065,6 +1085,9 @@ def check_coverage(name, stats):
     if name == "reads_230":
         need(stats["records"] == 120 and kinds[0] == 120, "every record aligned")
         need(stats["full segments"] == 120, "16 candidates in every segment")
+    if name == "reads_232":
+        need(stats["records"] == 360 and kinds[0] == 360, "every record aligned")
+        need(stats["full segments"] == 360, "16 candidates in every segment")
     if name == "long_traceback":
         need(stats["records"] == 160 and kinds[0] == 160, "every record aligned")
         need(stats["full segments"] == 160, "16 candidates in every segment")

@@ -657,13 +657,11 @@ module rce_top_tb;
     end
   endtask
 
-  // Record interval at eight draws of 62-base segments and at reads cut
-  // into segments of 108, 61 and 61, with 16 candidates a segment and a
-  // read latency of 64 fabric cycles (+latency=N sets another). The
-  // interval is the mean gap between record headers from the 21st record
-  // to the last, and the limit is the mean of (2L + B) / 2 over the
-  // segments, plus 0.5 cycle. This only measures the interval, so it is not
-  // in the list of runs.
+  // Record interval of one case, sent once the case before is quiet, with
+  // the output never stalled and a read latency of 64 fabric cycles
+  // (+latency=N sets another). The interval is the mean gap between record
+  // headers from the 21st record to the last, and the limit is the target
+  // plus 0.5 cycle.
   task automatic test_interval(string name, string figure, real target);
     real mean;
 
@@ -678,29 +676,58 @@ module rce_top_tb;
     end
   endtask
 
+  // mean of (2L + B) / 2 over records first + 1 to last of the loaded case,
+  // from the length field of each expected header
+  function automatic real record_target(int first, int last);
+    int record;
+    real sum;
+
+    if (last <= first) begin
+      return 0.0;
+    end
+    record = 0;
+    sum = 0.0;
+    for (int beat = 0; beat < u_monitor.count && record <= last; beat++) begin
+      if (beat == 0 || u_monitor.expected[beat - 1][73]) begin
+        if (record > first) begin
+          sum += real'(2 * int'(u_monitor.expected[beat][26:20]) + rce_pkg::BAND_WIDTH) / 2.0;
+        end
+        record++;
+      end
+    end
+    return sum / real'(last - first);
+  endfunction
+
+  // Reads of 108 and 15 bases in turn, a short segment after a long one
+  // in each group
+  task automatic test_short_after_long();
+    real target;
+
+    // load the expected records first, to take the target from their lengths
+    load_stream("short_after_long");
+    target = record_target(20, u_monitor.records_expected - 1);
+    $display("short_after_long: target %0.2f core cycles a segment", target);
+    test_interval("short_after_long", "short_after_long_cycles", target);
+  endtask
+
+  // Eight draws of 62-base segments, reads cut into 108, 61 and 61 bases
+  // and into 108, 62 and 62, then reads of 108 and 15 bases in turn. This
+  // only measures the interval, so it is not in the list of runs.
   task automatic test_throughput();
     real target_62;
     real target_230;
+    real target_232;
 
     target_62 = real'(2 * 62 + rce_pkg::BAND_WIDTH) / 2.0;
     target_230 = (real'(2 * 108 + rce_pkg::BAND_WIDTH) + 2.0 * real'(2 * 61 + rce_pkg::BAND_WIDTH)) / 6.0;
+    target_232 = (real'(2 * 108 + rce_pkg::BAND_WIDTH) + 2.0 * real'(2 * 62 + rce_pkg::BAND_WIDTH)) / 6.0;
     power_on();
     for (int d = 1; d <= 8; d++) begin
       test_interval($sformatf("segments_62_%0d", d), $sformatf("segment_62_cycles_draw%0d", d), target_62);
     end
     test_interval("reads_230", "reads_230_cycles", target_230);
-  endtask
-
-  // Reads of 108 and 15 bases in turn, where a group's forward pass of the
-  // short segment waits for the walk of the long one. This only measures
-  // the interval, so it is not in the list of runs.
-  task automatic test_short_after_long();
-    real mean;
-
-    configure_traffic(64, 0, 0, 0, 0, 1);
-    run_case("short_after_long");
-    steady_interval("short_after_long", 20, u_monitor.records - 1, mean);
-    $display("FIGURE short_after_long_cycles %0.2f", mean);
+    test_interval("reads_232", "reads_232_cycles", target_232);
+    test_short_after_long();
   endtask
 
   // Random reads that all go through traceback, about 54 edits a path.
@@ -1094,7 +1121,10 @@ module rce_top_tb;
       end
       "long_traceback": test_long_traceback();
       "throughput": test_throughput();
-      "short_after_long": test_short_after_long();
+      "short_after_long": begin
+        power_on();
+        test_short_after_long();
+      end
       "peak": test_peak();
       "mixed": begin
         test_plain("mixed_lengths", 64, 0, 0, 10, 10, 4);
