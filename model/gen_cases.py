@@ -540,17 +540,16 @@ up to 8 bases from it, so every segment has 16 candidates.
 # Case short_after_long: reads of 108 and 15 bases in turn
 def case_short_after_long():
     case = Case("short_after_long", 40001, """
-A group's traceback against its lanes: 80 reads that alternate between 108
-bases (one substitution) and 15 bases (none), from random places in a
-64k-base reference. Every bucket that a read touches holds four entries, the
-true place and others up to 8 bases from it. Each group scores a 108-base
-segment and then a 15-base one, whose forward pass waits for the walk of the
-108-base segment before it.
+300 reads of one segment each, alternately 108 bases with one substitution
+and 15 bases with none, from random places in a 64k-base reference, so that
+each lane group scores a 15-base segment after a 108-base one. Every bucket
+that a read touches holds four entries, the true place and others up to 8
+bases from it.
 """)
     reference = case.add_reference(REF_HIGH, 65536)
     case.configure(window=8, band_offset=16, threshold=30, index_log2=20, ref_length=65536,
                    index_base=INDEX_MAIN, ref_base=REF_HIGH)
-    for index in range(80):
+    for index in range(300):
         length = 108 if index % 2 == 0 else 15
         start = case.rng.randrange(100, 65000 - length)
         bases, positions = case.sample(reference, start, length, 1 if length > 30 else 0)
@@ -1081,7 +1080,7 @@ def check_coverage(name, stats):
         need(stats["records"] == 100 and kinds[0] == 100, "every record aligned")
         need(stats["full segments"] == 100, "16 candidates in every segment")
     if name == "short_after_long":
-        need(stats["records"] == 80 and kinds[0] == 80, "every record aligned")
+        need(stats["records"] == 300 and kinds[0] == 300, "every record aligned")
     if name == "reads_230":
         need(stats["records"] == 120 and kinds[0] == 120, "every record aligned")
         need(stats["full segments"] == 120, "16 candidates in every segment")
