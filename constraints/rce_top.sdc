@@ -74,10 +74,10 @@ set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tdo]
 # Scan ports
 # Each chain stays within one clock domain, so each scan port is timed
 # against its own chain's clock alone, with half the period outside. Ports 0
-# to 191 carry the tiles' 96 chains and the top's 96 core chains, ports 192 to
-# 199 the top's 8 fabric chains (the interface's scan port table).
-set scan_fabric_first 192
-set scan_chains 200
+# to 195 carry the tiles' 96 chains and the top's 100 core chains, ports 196
+# to 203 the top's 8 fabric chains (the interface's scan port table).
+set scan_fabric_first 196
+set scan_chains 204
 proc scan_port_range {name first last} {
   set ports {}
   for {set index $first} {$index <= $last} {incr index} {

@@ -119,7 +119,7 @@ set sram_m6_strap {width 0.288 pitch 2.7 spacing 0.096 offset 0.5}
 set place_density 0.62
 set routing_layers M2-M7
 set ideal_clock_slew 30
-set core_chains 96
+set core_chains 100
 set fabric_chains 8
 set max_chain 400
 # A synchronizer's first stage never ends a chain. Synchronizer instances

@@ -56,17 +56,18 @@ module rce_dispatch
 
   // scoring finished, to fetch
   output logic                  scoring_done,
-  output logic [6:0]            scoring_done_len
+  output logic [6:0]            scoring_done_len,
+  output logic                  scoring_ending,
+  output logic [1:0]            scoring_ending_slot
 );
 
   localparam int QUERY_BITS = 2 * SEG_MAX;
 
-  // query buffer states
+  // query states of the staged segment
   typedef enum logic [1:0] {
     QUERY_EMPTY,
     QUERY_READ,
-    QUERY_STAGED,
-    QUERY_LAUNCHED
+    QUERY_STAGED
   } query_state_t;
 
   logic                  staged;
@@ -78,7 +79,10 @@ module rce_dispatch
   logic                  staged_lanes;
 
   query_state_t          query_state;
-  logic [QUERY_BITS-1:0] query_next;
+  logic [1:0][QUERY_BITS-1:0] query_entry;
+  logic                  query_write;
+  logic                  query_read;
+  logic [1:0]            query_count;
   logic [QUERY_BITS-1:0] query_shift;
 
   logic                  phase;
@@ -89,9 +93,13 @@ module rce_dispatch
 
   logic [1:0]                        engine_launch;
   logic [1:0]                        engine_busy;
+  logic [1:0]                        engine_ready;
   logic [1:0]                        engine_follow;
   logic [1:0]                        engine_done;
+  logic [1:0]                        engine_ending;
+  logic [1:0][1:0]                   engine_ending_slot;
   logic [1:0][6:0]                   engine_len;
+  logic [1:0][6:0]                   engine_done_len;
   logic [1:0][CANDIDATES-1:0]        engine_mask;
   logic [1:0]                        engine_load;
   logic [1:0]                        engine_start;
@@ -135,9 +143,11 @@ module rce_dispatch
   );
 
   // Read the staged segment's query
-  // The buffer frees when the launched segment's query moves into the
-  // shifter at tau = -1, BAND_WIDTH + 34 cycles after the launch.
-  assign pr_req = staged & staged_lanes & (query_state == QUERY_EMPTY);
+  // A launched segment's query moves into the shifter only at tau = -1,
+  // BAND_WIDTH + 34 cycles after the launch, which is later than the next
+  // launch of a segment under 20 bases. Two buffers let the next query be
+  // read in the meantime.
+  assign pr_req = staged & staged_lanes & (query_state == QUERY_EMPTY) & (query_count != 2'd2);
   assign pr_addr = staged_addr;
 
   always_ff @(posedge clk) begin
@@ -155,13 +165,8 @@ module rce_dispatch
             query_state <= QUERY_STAGED;
           end
         end
-        QUERY_STAGED: begin
-          if (launch) begin
-            query_state <= QUERY_LAUNCHED;
-          end
-        end
         default: begin
-          if (|engine_load) begin
+          if (launch) begin
             query_state <= QUERY_EMPTY;
           end
         end
@@ -169,22 +174,41 @@ module rce_dispatch
     end
   end
 
-  rce_dispatch_bank #(
-    .WIDTH (QUERY_BITS)
-  ) u_query (
-    .clk         (clk),
-    .enable      ((query_state == QUERY_READ) & pr_valid),
-    .test_enable (scan_en),
-    .d           (pr_data[QUERY_BITS-1:0]),
-    .q           (query_next)
-  );
+  // Queue the queries from their read to the shifter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_write <= 1'b0;
+      query_read <= 1'b0;
+      query_count <= '0;
+    end else begin
+      if ((query_state == QUERY_READ) & pr_valid) begin
+        query_write <= ~query_write;
+      end
+      if (|engine_load) begin
+        query_read <= ~query_read;
+      end
+      query_count <= query_count + {1'b0, (query_state == QUERY_READ) & pr_valid} - {1'b0, |engine_load};
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : query_buffer
+    rce_dispatch_bank #(
+      .WIDTH (QUERY_BITS)
+    ) u_query (
+      .clk         (clk),
+      .enable      ((query_state == QUERY_READ) & pr_valid & (query_write == 1'(b))),
+      .test_enable (scan_en),
+      .d           (pr_data[QUERY_BITS-1:0]),
+      .q           (query_entry[b])
+    );
+  end
 
   // Shift the query one bit a cycle
   // Element k >= 1 is prepared at tau = 2k - 2, when q[k-1] sits in the
   // two low bits.
   always_ff @(posedge clk) begin
     if (|engine_load) begin
-      query_shift <= query_next;
+      query_shift <= query_entry[query_read];
     end else begin
       query_shift <= {1'b0, query_shift[QUERY_BITS-1:1]};
     end
@@ -209,7 +233,7 @@ module rce_dispatch
   assign next_chain = ~last_chain;
 
   assign launch = staged & staged_lanes & (query_state == QUERY_STAGED) & sc_ready & phase
-                & ~engine_busy[next_chain] & engine_follow[last_chain];
+                & engine_ready[next_chain] & engine_follow[last_chain];
 
   // Pass segments without candidates straight to select
   // Hold off while an engine finishes, so scoring_done pulses once a cycle.
@@ -232,9 +256,13 @@ module rce_dispatch
       .desc_vlo    (desc_vlo),
       .desc_vhi    (desc_vhi),
       .busy        (engine_busy[e]),
+      .ready       (engine_ready[e]),
       .follow_ok   (engine_follow[e]),
       .done        (engine_done[e]),
+      .ending      (engine_ending[e]),
+      .ending_slot (engine_ending_slot[e]),
       .len         (engine_len[e]),
+      .done_len    (engine_done_len[e]),
       .mask        (engine_mask[e]),
       .query_load  (engine_load[e]),
       .query_start (engine_start[e]),
@@ -272,12 +300,25 @@ module rce_dispatch
 
   always_ff @(posedge clk) begin
     if (engine_done[1]) begin
-      scoring_done_len <= engine_len[1];
+      scoring_done_len <= engine_done_len[1];
     end else if (engine_done[0]) begin
-      scoring_done_len <= engine_len[0];
+      scoring_done_len <= engine_done_len[0];
     end else begin
       scoring_done_len <= staged_len;
     end
+  end
+
+  // Tell fetch which slot's scoring ends in ENDING_LEAD cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scoring_ending <= 1'b0;
+    end else begin
+      scoring_ending <= |engine_ending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scoring_ending_slot <= engine_ending[1] ? engine_ending_slot[1] : engine_ending_slot[0];
   end
 
   // Select what the tiles see
@@ -323,7 +364,9 @@ module rce_dispatch
 
   // checks
   one_engine_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(engine_done[0] & engine_done[1]));
+  one_engine_ending : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(engine_ending[0] & engine_ending[1]));
   one_query_phase : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(engine_qvalid[0] & engine_qvalid[1]));
   one_reader : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(engine_req[0] & engine_req[1]));
+  query_loaded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|engine_load) |-> (query_count != 2'd0));
 
 endmodule

@@ -23,9 +23,13 @@ module rce_dispatch_engine
 
   // segment state
   output logic                  busy,
+  output logic                  ready,
   output logic                  follow_ok,
   output logic                  done,
+  output logic                  ending,
+  output logic [1:0]            ending_slot,
   output logic [6:0]            len,
+  output logic [6:0]            done_len,
   output logic [CANDIDATES-1:0] mask,
 
   // query control, prepared two cycles ahead of the tile pins
@@ -56,14 +60,22 @@ module rce_dispatch_engine
   localparam logic signed [8:0] FIRST_BASE = 9'((FIRST_CYCLE + BAND_WIDTH) / 2);
   localparam logic signed [9:0] DONE_OFFSET = 10'(BAND_WIDTH - 3);
   localparam logic signed [9:0] FOLLOW_OFFSET = 10'(BAND_WIDTH - 2 + FIRST_CYCLE);
+  localparam logic signed [9:0] ENDING_OFFSET = 10'(BAND_WIDTH - 3 - ENDING_LEAD);
 
   logic signed [9:0]            tau;
   logic [9:0]                   read_pos;
   logic [1:0]                   slot;
   logic signed [9:0]            last_tau;
   logic signed [9:0]            done_tau;
+  logic signed [9:0]            ending_tau;
   logic signed [9:0]            follow_tau;
   logic                         follow_seen;
+  logic                         tail_launch;
+  logic                         tail_first;
+  logic                         tail_second;
+  logic [6:0]                   tail_len;
+  logic [7:0]                   tail_base;
+  logic [CANDIDATES-1:0]        tail_window;
   logic                         query_phase;
   logic [6:0]                   spaced_len;
   logic [CANDIDATES-1:0]        lane_on;
@@ -72,6 +84,7 @@ module rce_dispatch_engine
 
   logic signed [9:0]            launch_last_tau;
   logic signed [9:0]            launch_done_tau;
+  logic signed [9:0]            launch_ending_tau;
   logic signed [9:0]            launch_follow_tau;
   logic [CANDIDATES-1:0]        launch_lane_on;
   logic [CANDIDATES-1:0][2:0]   launch_word_first;
@@ -132,6 +145,7 @@ module rce_dispatch_engine
   // last cycle 2L + B - 1.
   assign launch_last_tau = $signed({2'b00, launch_len, 1'b0}) - 10'sd2;
   assign launch_done_tau = $signed({2'b00, launch_len, 1'b0}) + DONE_OFFSET;
+  assign launch_ending_tau = $signed({2'b00, launch_len, 1'b0}) + ENDING_OFFSET;
   assign launch_follow_tau = $signed({2'b00, spaced_len, 1'b0}) + FOLLOW_OFFSET;
 
   // Find the words each lane needs
@@ -150,19 +164,51 @@ module rce_dispatch_engine
   end
 
   rce_dispatch_bank #(
-    .WIDTH (2 + 7 + CANDIDATES + 30 + 7 * CANDIDATES)
+    .WIDTH (2 + 7 + CANDIDATES + 40 + 7 * CANDIDATES)
   ) u_segment (
     .clk         (clk),
     .enable      (launch),
     .test_enable (scan_en),
-    .d           ({launch_slot, launch_len, launch_mask, launch_last_tau, launch_done_tau, launch_follow_tau,
-                   launch_lane_on, launch_word_first, launch_word_last}),
-    .q           ({slot, len, mask, last_tau, done_tau, follow_tau,
-                   lane_on, word_first, word_last})
+    .d           ({launch_slot, launch_len, launch_mask, launch_last_tau, launch_done_tau, launch_ending_tau,
+                   launch_follow_tau, launch_lane_on, launch_word_first, launch_word_last}),
+    .q           ({slot, len, mask, last_tau, done_tau, ending_tau,
+                   follow_tau, lane_on, word_first, word_last})
   );
 
+  // Accept the next launch two cycles before done, and at done
+  // A 15-base segment between two on this chain is four cycles shorter than
+  // the launch lead, so the next launch here falls two cycles before this
+  // segment's done. The last base's flags and the done pulse then come from
+  // the tail registers, set with the launch.
+  assign ready = ~busy | (tau + 10'sd2 == done_tau) | (tau == done_tau);
   assign follow_ok = ~busy | follow_seen;
-  assign done = busy & (tau == done_tau);
+  assign tail_launch = launch & busy & (tau + 10'sd2 == done_tau);
+  assign tail_base = {1'b0, len} + 8'(BAND_WIDTH - 2);
+  assign done = (busy & (tau == done_tau)) | tail_second;
+  assign done_len = tail_second ? tail_len : len;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_first <= 1'b0;
+      tail_second <= 1'b0;
+    end else begin
+      tail_first <= tail_launch;
+      tail_second <= tail_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_launch) begin
+      tail_len <= len;
+      for (int c = 0; c < CANDIDATES; c++) begin
+        tail_window[c] <= lane_on[c] & (tail_base >= desc_vlo[slot][c]) & (tail_base < desc_vhi[slot][c]);
+      end
+    end
+  end
+
+  // Tell fetch ENDING_LEAD cycles ahead of done
+  assign ending = busy & (tau == ending_tau);
+  assign ending_slot = slot;
 
   // Query control
   assign query_start = busy & (tau == -10'sd2);
@@ -259,10 +305,19 @@ module rce_dispatch_engine
     end
   end
 
-  assign lane_valid = busy ? in_window : '0;
+  // The last base falls one cycle earlier on chain 1
+  always_comb begin
+    if (CHAIN ? tail_first : tail_second) begin
+      lane_valid = tail_window;
+    end else if (busy) begin
+      lane_valid = in_window;
+    end else begin
+      lane_valid = '0;
+    end
+  end
 
   // checks
-  launch_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) launch |-> !busy);
+  launch_when_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) launch |-> ready);
   read_returns : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) req_delay2 |-> rd_valid);
 
 endmodule

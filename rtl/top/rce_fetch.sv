@@ -56,6 +56,8 @@ module rce_fetch
   // scoring progress and slot release
   input  logic [1:0]                  scoring_done,
   input  logic [1:0][6:0]             scoring_len,
+  input  logic [1:0]                  scoring_ending,
+  input  logic [1:0][1:0]             scoring_ending_slot,
   input  logic [1:0]                  slot_free_valid,
   input  logic [1:0][1:0]             slot_free_slot
 );
@@ -112,6 +114,11 @@ module rce_fetch
   logic [1:0][REF_SLOTS-1:0][2:0] slot_words;
   logic [1:0][3:0]            row_tail;
   logic [1:0][4:0]            row_used;
+  logic [1:0][4:0]            row_head;
+  logic [1:0][REF_SLOTS-1:0]  slot_ending;
+  logic [1:0][REF_SLOTS-1:0][4:0] slot_end;
+  logic [1:0][REF_SLOTS-1:0]  slot_writable;
+  logic [1:0][4:0]            ending_words;
   logic [2:0]                 next_words;
   logic [1:0][9:0]            work;
   logic [1:0]                 group_open;
@@ -290,10 +297,25 @@ module rce_fetch
   // row_used words that ends at row_tail. A group is open while it has a
   // free slot and room in the rows for the next segment: four slots of up
   // to 4 words, or three of 5.
+  //
+  // The words of a slot whose scoring ends within ENDING_LEAD cycles count
+  // as room, so that the next segment's window reads overlap the end of its
+  // scoring, its select and traceback's read of the best window. The new
+  // slot's writes wait until those words are freed (slot_writable).
   assign next_words = 3'(({2'b00, intake[intake_next].len} + 9'(BAND_WIDTH - 1) + 9'd31) >> 5);
 
   for (genvar g = 0; g < 2; g++) begin : g_open
-    assign group_open[g] = ~&slot_busy[g] & ({2'b00, next_words} + row_used[g] <= 5'd16);
+    always_comb begin
+      ending_words[g] = '0;
+      for (int s = 0; s < REF_SLOTS; s++) begin
+        if (slot_busy[g][s] & slot_ending[g][s]) begin
+          ending_words[g] = ending_words[g] + {2'b00, slot_words[g][s]};
+        end
+      end
+    end
+
+    assign group_open[g] = ~&slot_busy[g]
+                         & ({3'b000, next_words} + {1'b0, row_used[g]} <= 6'd16 + {1'b0, ending_words[g]});
     assign open_slot[g] = !slot_busy[g][0] ? 2'd0 : (!slot_busy[g][1] ? 2'd1 : (!slot_busy[g][2] ? 2'd2 : 2'd3));
   end
 
@@ -327,17 +349,38 @@ module rce_fetch
     end
   end
 
+  // mark the slots whose scoring ends soon
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_ending <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        for (int s = 0; s < REF_SLOTS; s++) begin
+          if (assign_here[g][s]) begin
+            slot_ending[g][s] <= 1'b0;
+          end else if (scoring_ending[g] && (scoring_ending_slot[g] == 2'(s))) begin
+            slot_ending[g][s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // place the slot's words at the tail of the run in use
+  // slot_end counts words from reset, as row_head does, so the two tell
+  // how far the slot reaches past the words freed so far.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_pos   <= '0;
       slot_words <= '0;
+      slot_end   <= '0;
     end else begin
       for (int g = 0; g < 2; g++) begin
         for (int s = 0; s < REF_SLOTS; s++) begin
           if (assign_here[g][s]) begin
             slot_pos[g][s]   <= row_tail[g];
             slot_words[g][s] <= next_words;
+            slot_end[g][s]   <= row_head[g] + row_used[g] + {2'b00, next_words};
           end
         end
       end
@@ -348,6 +391,7 @@ module rce_fetch
     if (!rst_n) begin
       row_tail <= '0;
       row_used <= '0;
+      row_head <= '0;
     end else begin
       for (int g = 0; g < 2; g++) begin
         logic [2:0] taken;
@@ -356,6 +400,20 @@ module rce_fetch
         given = slot_free_valid[g] ? slot_words[g][slot_free_slot[g]] : 3'd0;
         row_tail[g] <= row_tail[g] + {1'b0, taken};
         row_used[g] <= row_used[g] + {2'b00, taken} - {2'b00, given};
+        row_head[g] <= row_head[g] + {2'b00, given};
+      end
+    end
+  end
+
+  // Let a slot's windows be written once every word it takes is free
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_writable <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        for (int s = 0; s < REF_SLOTS; s++) begin
+          slot_writable[g][s] <= slot_busy[g][s] & (5'(slot_end[g][s] - row_head[g]) <= 5'd16);
+        end
       end
     end
   end
@@ -608,6 +666,7 @@ module rce_fetch
     .scan_en      (scan_en),
     .fabric_ready (fabric_ready),
     .slot_pos     (slot_pos),
+    .slot_writable (slot_writable),
     .next_valid   (next_valid),
     .next_tag     (next_tag),
     .next_take    (next_take),

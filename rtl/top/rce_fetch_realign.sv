@@ -9,6 +9,7 @@ module rce_fetch_realign
 
   // first word of each slot's windows in their candidate rows
   input  logic [1:0][REF_SLOTS-1:0][3:0] slot_pos,
+  input  logic [1:0][REF_SLOTS-1:0]      slot_writable,
 
   // oldest burst not yet started
   input  logic              next_valid,
@@ -353,7 +354,7 @@ module rce_fetch_realign
 
     assign queue_room[g] = queue_count[g] < (QUEUE_INDEX+1)'(QUEUE_DEPTH);
     assign queue_head[g] = queue_entry[g][queue_read[g]];
-    assign rw_req[g] = queue_count[g] != '0;
+    assign rw_req[g] = (queue_count[g] != '0) & slot_writable[g][queue_head[g].slot];
     assign rw_addr[g] = queue_head[g].addr;
     assign rw_data[g] = queue_head[g].data;
     assign window_done[g] = pop & queue_head[g].last;

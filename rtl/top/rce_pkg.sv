@@ -12,13 +12,16 @@ package rce_pkg;
 
   // scan chains
   localparam int TILE_SCAN_CHAINS = 12;
-  localparam int TOP_CORE_CHAINS = 96;
+  localparam int TOP_CORE_CHAINS = 100;
   localparam int TOP_FABRIC_CHAINS = 8;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_CORE_CHAINS + TOP_FABRIC_CHAINS;
 
   // storage
   localparam int PENDING_WORDS = 64;
   localparam int REF_SLOTS = 4;
+  // cycles before a segment's scoring ends at which fetch may give its
+  // reference words to the next segment
+  localparam int ENDING_LEAD = 64;
   localparam int REF_WORDS_PER_CAND = 5;
   localparam int CONFIG_SLOTS = 4;
   localparam int MAX_OUTSTANDING = 32;

@@ -122,6 +122,8 @@ module rce_top
   logic [GROUPS-1:0][CANDIDATES-1:0]  fd_mask;
   logic [GROUPS-1:0]                  scoring_done;
   logic [GROUPS-1:0][6:0]             scoring_len;
+  logic [GROUPS-1:0]                  scoring_ending;
+  logic [GROUPS-1:0][1:0]             scoring_ending_slot;
   logic [GROUPS-1:0]                  slot_free_valid;
   logic [GROUPS-1:0][1:0]             slot_free_slot;
 
@@ -400,6 +402,8 @@ module rce_top
     .fd_mask         (fd_mask),
     .scoring_done    (scoring_done),
     .scoring_len     (scoring_len),
+    .scoring_ending  (scoring_ending),
+    .scoring_ending_slot (scoring_ending_slot),
     .slot_free_valid (slot_free_valid),
     .slot_free_slot  (slot_free_slot)
   );
@@ -532,7 +536,9 @@ module rce_top
     .sc_slot          (sc_slot[0]),
     .sc_mask          (sc_mask[0]),
     .scoring_done     (scoring_done[0]),
-    .scoring_done_len (scoring_len[0])
+    .scoring_done_len (scoring_len[0]),
+    .scoring_ending   (scoring_ending[0]),
+    .scoring_ending_slot (scoring_ending_slot[0])
   );
 
   rce_dispatch u_dispatch1 (
@@ -574,7 +580,9 @@ module rce_top
     .sc_slot          (sc_slot[1]),
     .sc_mask          (sc_mask[1]),
     .scoring_done     (scoring_done[1]),
-    .scoring_done_len (scoring_len[1])
+    .scoring_done_len (scoring_len[1]),
+    .scoring_ending   (scoring_ending[1]),
+    .scoring_ending_slot (scoring_ending_slot[1])
   );
 
   // Best candidate of each segment

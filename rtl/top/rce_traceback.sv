@@ -92,7 +92,10 @@ module rce_traceback
   logic [6:0]                      res_len;
   logic [7:0]                      res_score;
   logic [END_BITS-1:0]             res_end;
-  logic                            res_sram;
+  logic                            res_used;
+  logic [1:0]                      res_region;
+  logic                            region_free;
+  logic [1:0]                      region_free_id;
   logic [31:0]                     res_position;
   logic [2*SEG_MAX-1:0]            res_query;
 
@@ -167,6 +170,8 @@ module rce_traceback
     .job_hi        (job_hi),
     .job_query     (job_query),
     .job_stream    (job_stream),
+    .region_free   (region_free),
+    .region_free_id (region_free_id),
     .dir_we        (dir_we),
     .dir_sram      (dir_sram),
     .dir_addr      (dir_addr),
@@ -178,7 +183,8 @@ module rce_traceback
     .res_len       (res_len),
     .res_score     (res_score),
     .res_end       (res_end),
-    .res_sram      (res_sram),
+    .res_used      (res_used),
+    .res_region    (res_region),
     .res_position  (res_position),
     .res_query     (res_query)
   );
@@ -193,9 +199,14 @@ module rce_traceback
     .res_len      (res_len),
     .res_score    (res_score),
     .res_end      (res_end),
-    .res_sram     (res_sram),
+    .res_used     (res_used),
+    .res_region   (res_region),
     .res_position (res_position),
     .res_query    (res_query),
+    .region_free  (region_free),
+    .region_free_id (region_free_id),
+    .pass_write   (dir_we),
+    .pass_sram    (dir_sram),
     .walk_re      (walk_re),
     .walk_sram    (walk_sram),
     .walk_addr    (walk_addr),
@@ -207,8 +218,8 @@ module rce_traceback
   );
 
   // Direction SRAM pair
-  // The pass writes one SRAM while the walk reads the other, and the two
-  // swap at every pass.
+  // The pass writes one word every other cycle, and the walk's reads give
+  // way to those writes when both work in one SRAM.
   for (genvar s = 0; s < 2; s++) begin : sram
     logic       pass_owns;
     logic       walk_owns;

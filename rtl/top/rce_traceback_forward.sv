@@ -21,7 +21,11 @@ module rce_traceback_forward
   input  logic [2*SEG_MAX-1:0]            job_query,
   input  logic [2*(SEG_MAX+TB_WIDTH)-1:0] job_stream,
 
-  // direction words, one per cycle of the pass
+  // direction regions freed by the walk
+  input  logic                            region_free,
+  input  logic [1:0]                      region_free_id,
+
+  // direction words, one for every two cycles of the pass
   output logic                            dir_we,
   output logic                            dir_sram,
   output logic [7:0]                      dir_addr,
@@ -35,7 +39,8 @@ module rce_traceback_forward
   output logic [6:0]                      res_len,
   output logic [7:0]                      res_score,
   output logic [END_BITS-1:0]             res_end,
-  output logic                            res_sram,
+  output logic                            res_used,
+  output logic [1:0]                      res_region,
   output logic [31:0]                     res_position,
   output logic [2*SEG_MAX-1:0]            res_query
 );
@@ -45,6 +50,7 @@ module rce_traceback_forward
   localparam int LEVELS = $clog2(TB_WIDTH);
   localparam int NODES = 2 * TB_WIDTH - 1;
   localparam logic [7:0] INF = 8'hFF;
+  localparam logic [2*TB_WIDTH-1:0] EVEN_CELLS = {TB_WIDTH/2{4'b0011}};
 
   typedef enum logic [1:0] {
     IDLE,
@@ -61,6 +67,10 @@ module rce_traceback_forward
   logic [6:0]                 next_element;
   logic                       issue;
   logic                       sram_next;
+  logic [1:0][1:0]            region_busy;
+  logic                       region_open;
+  logic                       half_next;
+  logic [2*TB_WIDTH-1:0]      even_hold;
   logic [7:0]                 threshold;
   logic [7:0]                 lo;
   logic [7:0]                 hi;
@@ -85,7 +95,11 @@ module rce_traceback_forward
   logic [NODES-1:0][7:0]          node_score;
   logic [NODES-1:0][END_BITS-1:0] node_end;
 
-  assign job_take = (state == IDLE) & job_valid;
+  // Each SRAM of the pair holds two segments, one in each half. The pass
+  // takes the SRAMs in turn, and a free half of the one it takes.
+  assign region_open = ~&region_busy[sram_next];
+  assign half_next = region_busy[sram_next][0];
+  assign job_take = (state == IDLE) & job_valid & ((job_kind != KIND_ALIGNED) | region_open);
   assign start = job_take & (job_kind == KIND_ALIGNED);
   assign res_valid = state == HOLD;
 
@@ -161,8 +175,24 @@ module rce_traceback_forward
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      res_sram <= sram_next;
+    if (job_take) begin
+      res_used <= start;
+      res_region <= {sram_next, half_next};
+    end
+  end
+
+  // Hold a region from the start of its pass until the walk frees it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      region_busy <= '0;
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        if (start && ({sram_next, half_next} == 2'(r))) begin
+          region_busy[r / 2][r % 2] <= 1'b1;
+        end else if (region_free && (region_free_id == 2'(r))) begin
+          region_busy[r / 2][r % 2] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -244,19 +274,28 @@ module rce_traceback_forward
        & ({1'b0, band_score[e]} + 9'd1 >= {1'b0, band_score[e+1]})));
   end
 
-  // Write cycle t's directions at address t, one cycle later
+  // Write cycles 2p and 2p + 1 together at word p of the region
+  // Cell e works in cycles of the parity of e, so the even cells of cycle
+  // 2p and the odd cells of cycle 2p + 1 fill one word, and the SRAM is
+  // free for the walk in every other cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dir_we <= 1'b0;
-    end else begin
-      dir_we <= state == RUN;
+    if ((state == RUN) & ~cycle[0]) begin
+      even_hold <= direction & EVEN_CELLS;
     end
   end
 
   always_ff @(posedge clk) begin
-    dir_addr <= cycle;
-    dir_data <= direction;
-    dir_sram <= res_sram;
+    if (!rst_n) begin
+      dir_we <= 1'b0;
+    end else begin
+      dir_we <= (state == RUN) & cycle[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dir_addr <= {res_region[0], cycle[7:1]};
+    dir_data <= (direction & ~EVEN_CELLS) | even_hold;
+    dir_sram <= res_region[1];
   end
 
   // Find the smallest final score, the lower diagonal winning ties

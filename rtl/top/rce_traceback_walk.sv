@@ -15,11 +15,18 @@ module rce_traceback_walk
   input  logic [6:0]                   res_len,
   input  logic [7:0]                   res_score,
   input  logic [END_BITS-1:0]          res_end,
-  input  logic                         res_sram,
+  input  logic                         res_used,
+  input  logic [1:0]                   res_region,
   input  logic [31:0]                  res_position,
   input  logic [2*SEG_MAX-1:0]         res_query,
 
-  // direction reads
+  // direction region release, to the forward pass
+  output logic                         region_free,
+  output logic [1:0]                   region_free_id,
+
+  // direction reads, which yield to the pass's writes
+  input  logic                         pass_write,
+  input  logic                         pass_sram,
   output logic                         walk_re,
   output logic                         walk_sram,
   output logic [7:0]                   walk_addr,
@@ -38,31 +45,68 @@ module rce_traceback_walk
   localparam int DEPTH = 16;
   localparam int PTR_BITS = $clog2(DEPTH);
   localparam int TRAIL_DEPTH = 2;
+  localparam int WORDS_AHEAD = 4;
 
   typedef enum logic [2:0] {
     IDLE,
-    READ,
-    WAIT,
-    DECODE,
+    WALK,
     FINISH,
     CARRY,
     TRAIL
   } state_t;
 
   state_t                     state;
+
+  // next segment, taken from the pass
+  logic                       next_valid;
+  logic [1:0]                 next_kind;
+  logic [5:0]                 next_addr;
+  logic [6:0]                 next_len;
+  logic [7:0]                 next_score;
+  logic [END_BITS-1:0]        next_end;
+  logic                       next_used;
+  logic [1:0]                 next_region;
+  logic [31:0]                next_position;
+  logic [2*SEG_MAX-1:0]       next_query;
+  logic                       begin_walk;
+
+  // segment that the walk begins, from the register or straight from the pass
+  logic [1:0]                 begin_kind;
+  logic [5:0]                 begin_addr;
+  logic [6:0]                 begin_len;
+  logic [7:0]                 begin_score;
+  logic [END_BITS-1:0]        begin_end;
+  logic                       begin_used;
+  logic [1:0]                 begin_region;
+  logic [31:0]                begin_position;
+  logic [2*SEG_MAX-1:0]       begin_query;
+
+  // walk position
   logic [6:0]                 row;
   logic [6:0]                 row_less;
   logic                       row_last;
   logic [END_BITS-1:0]        diag;
-  logic [7:0]                 addr;
-  logic [7:0]                 addr_less1;
-  logic [7:0]                 addr_less2;
-  logic [7:0]                 addr_less4;
+  logic                       walk_half;
   logic [2*SEG_MAX-1:0]       query;
   logic [31:0]                position;
   logic                       position_carry;
   logic [15:0]                edit_count;
+
+  // word reads ahead of the walk
+  logic [7:0]                 read_next;
+  logic                       read_want;
+  logic                       read_blocked;
+  logic                       arrive1;
+  logic                       arrive2;
   logic [1:0][2*TB_WIDTH-1:0] word;
+  logic [WORDS_AHEAD-1:0][2*TB_WIDTH-1:0] ahead;
+  logic [1:0]                 ahead_head;
+  logic [1:0]                 ahead_tail;
+  logic [2:0]                 ahead_count;
+  logic [2:0]                 ahead_tracked;
+  logic                       word_valid;
+  logic [2*TB_WIDTH-1:0]      word_now;
+  logic                       move_down;
 
   // decode of the current step
   logic [1:0]                 direction;
@@ -93,48 +137,154 @@ module rce_traceback_walk
 
   assign queue_space = queue_count != (PTR_BITS+1)'(DEPTH);
 
+  // Take the next segment while the walk works on the one before
+  // An idle walk begins a segment straight from the pass.
+  assign res_take = res_valid & ~next_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (res_take & ~begin_walk) begin
+      next_valid <= 1'b1;
+    end else if (begin_walk) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (res_take) begin
+      next_kind <= res_kind;
+      next_addr <= res_addr;
+      next_len <= res_len;
+      next_score <= res_score;
+      next_end <= res_end;
+      next_used <= res_used;
+      next_region <= res_region;
+      next_position <= res_position;
+      next_query <= res_query;
+    end
+  end
+
+  // Start the walk, or pass the header of a segment with no walk
+  assign begin_walk = (state == IDLE) & (next_valid | res_valid) & queue_space;
+
+  always_comb begin
+    if (next_valid) begin
+      begin_kind = next_kind;
+      begin_addr = next_addr;
+      begin_len = next_len;
+      begin_score = next_score;
+      begin_end = next_end;
+      begin_used = next_used;
+      begin_region = next_region;
+      begin_position = next_position;
+      begin_query = next_query;
+    end else begin
+      begin_kind = res_kind;
+      begin_addr = res_addr;
+      begin_len = res_len;
+      begin_score = res_score;
+      begin_end = res_end;
+      begin_used = res_used;
+      begin_region = res_region;
+      begin_position = res_position;
+      begin_query = res_query;
+    end
+  end
+
+  // Free the region once the walk is over, or at once if there is none
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      region_free <= 1'b0;
+    end else begin
+      region_free <= (begin_walk & begin_used & (begin_kind != KIND_ALIGNED)) | ((state == WALK) & step & done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (begin_walk) begin
+      region_free_id <= begin_region;
+    end
+  end
+
+  // Read the words ahead of the walk
+  // Segment word p holds the cell of diagonal e in row p - e/2 (rounded
+  // down), so each step moves to the word below or stays. The reads run up
+  // to four words ahead, one a cycle, and give way to the pass, which
+  // writes the same SRAM in at most every other cycle.
+  assign read_want = (state == WALK) & ~read_next[7] & (ahead_tracked < 3'(WORDS_AHEAD));
+  assign read_blocked = pass_write & (pass_sram == walk_sram);
+  assign walk_re = read_want & ~read_blocked;
+  assign walk_addr = {walk_half, read_next[6:0]};
+  assign ahead_tracked = ahead_count + {2'b00, arrive1} + {2'b00, arrive2};
+
+  always_ff @(posedge clk) begin
+    if (begin_walk) begin
+      read_next <= {1'b0, begin_len} + 8'(begin_end[END_BITS-1:1]);
+    end else if (walk_re) begin
+      read_next <= read_next - 8'd1;
+    end
+  end
+
   // Register the read data straight off the macros
-  // No enable: a macro holds its output until its next read.
   always_ff @(posedge clk) begin
     word <= walk_rdata;
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive1 <= 1'b0;
+      arrive2 <= 1'b0;
+    end else if (begin_walk) begin
+      arrive1 <= 1'b0;
+      arrive2 <= 1'b0;
+    end else begin
+      arrive1 <= walk_re;
+      arrive2 <= arrive1;
+    end
+  end
+
+  assign word_valid = ahead_count != '0;
+  assign word_now = ahead[ahead_head];
+  assign move_down = step & (is_diagonal | ~diag[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_head <= '0;
+      ahead_tail <= '0;
+      ahead_count <= '0;
+    end else if (begin_walk) begin
+      ahead_head <= '0;
+      ahead_tail <= '0;
+      ahead_count <= '0;
+    end else begin
+      if (arrive2) begin
+        ahead_tail <= ahead_tail + 2'd1;
+      end
+      if (move_down) begin
+        ahead_head <= ahead_head + 2'd1;
+      end
+      ahead_count <= ahead_count + {2'b00, arrive2} - {2'b00, move_down};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive2) begin
+      ahead[ahead_tail] <= word[walk_sram];
+    end
+  end
+
   // Decode the step
-  // A diagonal step leaves address t - 2, the others t - 1. In the cycle
-  // before a word is decoded, the word two addresses below it is read, as
-  // if the step were diagonal. A diagonal step then decodes that word in
-  // the next cycle and reads the one two below it: one step a cycle. Any
-  // other step reads t - 1 in the decode cycle and the word two below that
-  // in the next, and decodes two cycles later, as every step did before.
-  // An edit that finds the record queue full reads its word again.
-  assign direction = word[walk_sram][2*diag +: 2];
+  // An edit that finds the record queue full waits.
+  assign direction = word_now[2*diag +: 2];
   assign is_edit = direction != DIR_MATCH;
   assign is_left = direction == DIR_LEFT;
   assign is_up = direction == DIR_UP;
   assign is_diagonal = ~is_left & ~is_up;
-  assign step = (state == DECODE) & (~is_edit | queue_space);
+  assign step = (state == WALK) & word_valid & (~is_edit | queue_space);
   assign row_less = row - 7'd1;
   assign row_last = row == 7'd1;
   assign done = row_last & ~is_left;
-  assign addr_less1 = addr - 8'd1;
-  assign addr_less2 = addr - 8'd2;
-  assign addr_less4 = addr - 8'd4;
-
-  assign res_take = (state == IDLE) & res_valid & queue_space;
-
-  always_comb begin
-    walk_re = 1'b0;
-    walk_addr = addr;
-    if (state == READ) begin
-      walk_re = 1'b1;
-    end else if (state == WAIT) begin
-      walk_re = 1'b1;
-      walk_addr = addr_less2;
-    end else if (step & ~done) begin
-      walk_re = 1'b1;
-      walk_addr = is_diagonal ? addr_less4 : addr_less1;
-    end
-  end
 
   // Walk from (L, e*) down to row 0
   // The position then adds e0 in two steps, the low byte and its carry.
@@ -144,23 +294,13 @@ module rce_traceback_walk
     end else begin
       case (state)
         IDLE: begin
-          if (res_take & (res_kind == KIND_ALIGNED)) begin
-            state <= READ;
+          if (begin_walk & (begin_kind == KIND_ALIGNED)) begin
+            state <= WALK;
           end
         end
-        READ: begin
-          state <= WAIT;
-        end
-        WAIT: begin
-          state <= DECODE;
-        end
-        DECODE: begin
+        WALK: begin
           if (step & done) begin
             state <= FINISH;
-          end else if (step & ~is_diagonal) begin
-            state <= WAIT;
-          end else if (~step) begin
-            state <= READ;
           end
         end
         FINISH: begin
@@ -182,16 +322,15 @@ module rce_traceback_walk
   end
 
   always_ff @(posedge clk) begin
-    if (res_take) begin
-      walk_sram <= res_sram;
-      row <= res_len;
-      diag <= res_end;
-      addr <= {res_len, 1'b0} + 8'(res_end);
-      query <= res_query;
-      position <= res_position;
+    if (begin_walk) begin
+      walk_sram <= begin_region[1];
+      walk_half <= begin_region[0];
+      row <= begin_len;
+      diag <= begin_end;
+      query <= begin_query;
+      position <= begin_position;
       edit_count <= '0;
     end else if (step) begin
-      addr <= is_diagonal ? addr_less2 : addr_less1;
       if (~is_left) begin
         row <= row_less;
         query <= {2'd0, query[2*SEG_MAX-1:2]};
@@ -217,9 +356,9 @@ module rce_traceback_walk
   always_comb begin
     push = 1'b0;
     push_type = REC_HEADER;
-    push_data = {res_score, res_kind, res_addr};
+    push_data = {begin_score, begin_kind, begin_addr};
     push_trail = 1'b0;
-    if (res_take) begin
+    if (begin_walk) begin
       push = 1'b1;
     end else if (step & is_edit) begin
       push = 1'b1;
@@ -294,5 +433,11 @@ module rce_traceback_walk
       end
     end
   end
+
+  // checks
+  walk_reads_segment : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    walk_re |-> (state == WALK) & ~read_next[7]);
+  word_ahead_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ahead_count <= 3'(WORDS_AHEAD));
 
 endmodule
