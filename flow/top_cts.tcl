@@ -111,7 +111,9 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
 
 # Hang each SRAM on the nearest leaf of its clock's register tree
 # A leaf net is one that a tree buffer drives and that reaches flip-flop
-# clock pins, with no clock gate between it and the clock's port.
+# clock pins, with no clock gate between it and the clock's port. Each leaf
+# takes one SRAM at most: two traceback SRAMs on one leaf with its 15 flops
+# slowed the leaf's edge to 64 ps at TT, over the 60 ps limit (run R052).
 set leaves {}
 foreach net [$block getNets] {
   set driver ""
@@ -129,27 +131,39 @@ foreach net [$block getNets] {
   lassign [$driver getAvgXY] found x y
   lappend leaves [list $net $x $y [clock_root $net]]
 }
+
+# Join the nearest pairs first, so that an SRAM whose nearest leaf is taken
+# falls back to its next one, not to a leaf far across the spine.
+set pairs {}
+set index 0
 foreach {iterm root} $srams {
   lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y leaf_root
-    if {$leaf_root ne $root} {
-      continue
-    }
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$leaf_root eq $root} {
+      lappend pairs [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $index $net]
     }
   }
-  if {$best eq ""} {
-    error "no leaf of the $root tree for [[$iterm getInst] getName]"
+  incr index 2
+}
+set leaves_taken {}
+set srams_joined {}
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair distance index net
+  if {[dict exists $srams_joined $index] || [dict exists $leaves_taken [$net getName]]} {
+    continue
   }
-  $iterm connect $best
-  puts [format "SRAM %s: clock from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
-    [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+  set iterm [lindex $srams $index]
+  $iterm connect $net
+  dict set srams_joined $index 1
+  dict set leaves_taken [$net getName] 1
+  puts [format "SRAM %s: clock from %s, %.1f um away" [[$iterm getInst] getName] [$net getName] \
+    [expr {$distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+foreach {iterm root} $srams {
+  if {[$iterm getNet] eq "NULL"} {
+    error "no free leaf of the $root tree for [[$iterm getInst] getName]"
+  }
 }
 
 # Keep the non-default rule to the trees from the clock ports

@@ -69,9 +69,10 @@ set bump_pitch 40.0
 # one column fewer than VDD, stands a little nearer the spine's east end.
 # At 5.5 um the VSS drop was 13.36 mV at the west end, 72 um beyond its
 # first column, and 11.61 mV at the east end, 61 um beyond its last (run
-# R048). The flow's estimate put both ends within 0.3 mV of each other at
-# 1.5 um.
-set bump_shift 1.5
+# R048). At 1.5 um, with 1,568 more flops in the spine, it was 12.59 mV at
+# the west end and 13.39 mV at the east end (run R052), and the flow's
+# estimate moves each end by about 0.35 mV a micron of shift.
+set bump_shift 2.75
 set bump_size 16.0
 set supply_mv 700.0
 set drop_budget_pct 1.9
