@@ -14,16 +14,16 @@ rce_tile,wire_length_um,69139.4
 rce_top,bench_segment_cycles,126
 rce_top,bench_short_segment_62_cycles,79.99
 rce_top,bench_short_segment_cycles,92.96
-rce_top,cell_area_um2,23833.4
+rce_top,cell_area_um2,24447
 rce_top,core_area_um2,44844
 rce_top,die_area_um2,80433.4
-rce_top,excepted_endpoints,4928
+rce_top,excepted_endpoints,5152
 rce_top,exceptions,13
-rce_top,hold_slack_ns,0.002305
+rce_top,hold_slack_ns,0.003228
 rce_top,max_delays_ns,30.909
 rce_top,period_ns,0.909
-rce_top,power_mw,165.475
-rce_top,setup_slack_ns,0.067608
-rce_top,synth_cells,102772
-rce_top,timed_endpoints,241376
-rce_top,wire_length_um,949265
+rce_top,power_mw,167.456
+rce_top,setup_slack_ns,0.086439
+rce_top,synth_cells,105711
+rce_top,timed_endpoints,250788
+rce_top,wire_length_um,1.00438e+06
