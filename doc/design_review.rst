@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements, with concrete cases worked through it step by step. Each
 fault below was shown with a failing case, and the plan was changed.
-Rows R2 to R4 come from the same review of later changes to the plan, the
+Rows R2 to R5 come from the same review of later changes to the plan, the
 R4 rows from the change of the reference slots, the write queues and the
-traceback walk in run R048. The
+traceback walk in run R048, and the R5 rows from the early offer of a
+slot's words, the packed direction words and the dispatch's two query
+buffers in run R052. The
 last column names the bench run (``+test=NAME`` of the top bench), the case
 folder under ``tests/cases`` or the layout run that covers it.
 
@@ -246,13 +248,12 @@ folder under ``tests/cases`` or the layout run that covers it.
        turn need about 353 traceback cycles for each pair of segments
        against 318 for the lanes
      - medium
-     - None in the design: a third direction SRAM a lane would let the
-       next forward pass start, and the design keeps its seven SRAMs. The
-       plan and the interface state the limit, which holds where a segment
-       is followed in its group by one shorter than about ``(L - 43)/2``
-       bases
-     - ``+test=short_after_long`` (case ``short_after_long``), outside
-       the list of runs: 87.61 cycles against a mean of 79.5 (run R048)
+     - Run R052, with the seven SRAMs kept: each direction word holds two
+       cycles of the pass, so each SRAM holds two segments, the pass writes
+       in every other cycle and the walk's reads give way to it, and the
+       walk holds the next segment in a register of its own
+     - ``+test=throughput`` (case ``short_after_long``, 300 reads): 79.45
+       cycles against a limit of 79.83, 88.12 before (run R052)
    * - R4-3
      - About 4,300 more flops raise the top's power, and its VSS drop had
        0.10 mV of margin (run R044)
@@ -271,3 +272,44 @@ folder under ``tests/cases`` or the layout run that covers it.
      - The run record, the plan's power text and the interface's hazard
        row were corrected
      - Run R048's record
+   * - R5-1
+     - A slot offered to the next segment 64 cycles before its scoring
+       ends is freed only when traceback accepts its best candidate. If
+       the load still holds a segment then, because a slow walk holds the
+       pass, the new segment's window data waits in the group's 32-word
+       write queue and then stops the read channel for both groups
+     - medium
+     - None in the design: a wait delays later segments and loses
+       nothing. The load holds one segment of its own, so in the bench's
+       mixes the accept follows the select, and the plan states the case
+     - ``make throughput`` (``+test=throughput``): no write waits at a
+       read latency of 64, and every case passes at a latency of 4;
+       ``+test=long_traceback`` at 126.03 (run R052)
+   * - R5-2
+     - The plan gave 79.33 as the mean for reads of 108 and 15 bases in
+       turn, where whole pairs give 79.5, and figures below the mean of
+       whole read patterns (95.16 against 95.33) need the measured window
+       to be named
+     - low
+     - The plan gives the mean over the records measured and over whole
+       pairs. The bench's limit is the mean over the records measured plus
+       0.5 cycle
+     - ``make throughput`` (run R052)
+   * - R5-3
+     - An early offer gives a group room in its words but not a slot
+       record, and a record reused before traceback reads the best window
+       would move that read
+     - low
+     - The plan states that an early offer needs a free record, which is
+       held until the slot's release
+     - ``make throughput``, case ``short_after_long`` (four records of 5
+       + 3 + 5 + 3 words), and the sign-off's 12 bench runs (run R052)
+   * - R5-4
+     - The plan gave a lane's passes 288 of every 318 cycles for reads of
+       108 and 15 bases, where the passes alone take 278, and the slot hold
+       ``2L + 105`` cycles for the launch lead and scoring, which are ``2L
+       + 106``
+     - low
+     - The plan counts the five-cycle minimum searches with the passes,
+       and gives ``2L + 106``
+     - Run R052's record

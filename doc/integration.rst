@@ -122,8 +122,8 @@ three channels between the tiles.
      - ``scan_en``, ``test_mode``, ``scan_in[*]``, ``scan_out[*]``
      - The three channels between the south tiles: each tile chain's pins
        in the channel nearest the tile pin that they reach, the top's core
-       chains (96 to 191) in thirds from west to east, the fabric chains
-       (192 to 199) between tiles 6 and 7, ``scan_en`` and
+       chains (96 to 195) in thirds from west to east, the fabric chains
+       (196 to 203) between tiles 6 and 7, ``scan_en`` and
        ``test_mode`` between tiles 5 and 6
      - M3, M5, M7
 
@@ -139,7 +139,7 @@ The block is fed from M9 bumps of 16 um (``bump_size``) on a 40 um grid
 starting with VDD, so that every M9 strap lies under pads of one net and
 both tile rows see the same nets. The rows are centred on the die, so the
 grid is symmetric about its horizontal centre line; the columns are
-centred and then shifted east by ``bump_shift`` (1.5 um), so that VSS,
+centred and then shifted east by ``bump_shift`` (2.75 um), so that VSS,
 which has one column fewer, stands a little nearer the spine's east end.
 
 .. list-table::
@@ -158,7 +158,7 @@ which has one column fewer, stands a little nearer the spine's east end.
      - Columns x rows
      - |BUMPS|
    * - Centre of column ``c``
-     - (die width - (columns - 1) x 40 um) / 2 + 1.5 um + 40 um x ``c``,
+     - (die width - (columns - 1) x 40 um) / 2 + 2.75 um + 40 um x ``c``,
        VDD for even ``c``
      - |BUMP_X|
    * - Centre of row ``r``
@@ -368,11 +368,11 @@ figures are those of the Chapala-RCE plan, section "Timing budgets".
      - ``tck``, falling edge
      - 20 ns (half a period)
      -
-   * - ``scan_in[191:0]``, ``scan_out[191:0]``
+   * - ``scan_in[195:0]``, ``scan_out[195:0]``
      - ``core_clk``
      - Half a period
      -
-   * - ``scan_in[199:192]``, ``scan_out[199:192]``
+   * - ``scan_in[203:196]``, ``scan_out[203:196]``
      - ``fabric_clk``
      - Half a period
      -
@@ -543,16 +543,16 @@ test enable.
      - ``core_clk``
      - 96 (12 a tile)
      - |TILE_CHAIN|
-   * - 96 to 191
+   * - 96 to 195
      - Top, core domain
      - ``core_clk``
-     - 96
-     - |TOP_CHAIN| (over the top's 104 chains)
-   * - 192 to 199
+     - 100
+     - |TOP_CHAIN| (over the top's 108 chains)
+   * - 196 to 203
      - Top, fabric domain
      - ``fabric_clk``
      - 8
-     - |TOP_CHAIN| (over the top's 104 chains)
+     - |TOP_CHAIN| (over the top's 108 chains)
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are
 stitched by location after global placement, from each flop's QN output to the
@@ -625,19 +625,16 @@ The block has these other limits:
   traceback SRAM, and the power and IR figures include these estimates.
 - The sign-off's DRC checks a sample of 168 of the die's 840 windows a
   run; |DRC_WINDOWS|.
-- The hold margin is thin, |HOLD_WNS| at FF in the sign-off and +2.0 ps
+- The hold margin is thin, |HOLD_WNS| at FF in the sign-off and +2.9 ps
   in the flat timing. Worst setup is |SETUP_WNS|.
 - The top's VSS drop, |IR_TOP_VSS|, leaves |IR_VSS_MARGIN| of its 1.9%
   share, at the spine's east end. Keep the grid and the bump pattern as
   they are, and judge any change with the sign-off's IR check.
 - No mode has ``test_mode`` at 1 with ``scan_en`` at 0, so scan capture
   with the reset synchronizers bypassed is not timed.
-- A segment followed in its group by one shorter than about ``(L -
-  43)/2`` bases slows the record interval: reads of 108 and 15 bases in
-  turn come 87.61 cycles apart against a mean of 79.5 (run R048).
 
-.. |RUN| replace:: R049
-.. |TILE_RUN| replace:: R048
+.. |RUN| replace:: R053
+.. |TILE_RUN| replace:: R052
 .. |TILE_W| replace:: 66.96 um
 .. |NOTCH_W| replace:: 16.74 um
 .. |TILE_PITCH| replace:: 75.168 um
@@ -654,26 +651,26 @@ The block has these other limits:
 .. |BUMP_COLUMNS| replace:: 7
 .. |BUMP_ROWS| replace:: 7
 .. |BUMPS| replace:: 49, 28 VDD and 21 VSS
-.. |BUMP_X| replace:: 27.732 to 267.732 um
+.. |BUMP_X| replace:: 28.982 to 268.982 um
 .. |BUMP_Y| replace:: 17.51 to 257.51 um
 .. |SOURCE_POINTS| replace:: 735
 .. |IR_TILE_VDD| replace:: 0.161%
 .. |IR_TILE_VSS| replace:: 0.169%
-.. |IR_TOP_VDD| replace:: 1.24%
-.. |IR_TOP_VSS| replace:: 1.814%
-.. |IR_PLACEMENT| replace:: 1.45% (VSS, at u_tile7)
-.. |IR_BOUND| replace:: 1.77% on VDD and 2.48% on VSS
-.. |POWER_TOP| replace:: 165.48 mW
+.. |IR_TOP_VDD| replace:: 1.371%
+.. |IR_TOP_VSS| replace:: 1.866%
+.. |IR_PLACEMENT| replace:: 1.45% (VSS, at u_tile0)
+.. |IR_BOUND| replace:: 1.92% on VDD and 2.54% on VSS
+.. |POWER_TOP| replace:: 167.46 mW
 .. |POWER_TILE| replace:: 9.459 mW
-.. |CORE_CLOCK| replace:: 339.9 ps, 40.7 ps
-.. |FABRIC_CLOCK| replace:: 263.5 ps, 16.4 ps
-.. |TCK_CLOCK| replace:: 260.5 ps, 1.7 ps
+.. |CORE_CLOCK| replace:: 344.6 ps, 38.5 ps
+.. |FABRIC_CLOCK| replace:: 283.8 ps, 19.5 ps
+.. |TCK_CLOCK| replace:: 194.9 ps, 8.0 ps
 .. |TILE_CHAIN| replace:: 299 flops
 .. |TOP_CHAIN| replace:: 388 flops
 .. |PLACEMENT_FLAGS| replace:: 8 and 8
-.. |MACRO_OVERLAPS| replace:: 78,242
-.. |DRC_WINDOWS| replace:: five draws on this layout cover 358 of them, with no marker in a judged rule
-.. |HOLD_WNS| replace:: +2.3 ps
-.. |SETUP_WNS| replace:: +67.6 ps
-.. |GRT_OVERFLOW| replace:: 70 gcell edges, 120 after repair
-.. |IR_VSS_MARGIN| replace:: 0.60 mV
+.. |MACRO_OVERLAPS| replace:: 77,974
+.. |DRC_WINDOWS| replace:: the run's own draw on this layout covers 168 of them, with no marker in a judged rule
+.. |HOLD_WNS| replace:: +3.2 ps
+.. |SETUP_WNS| replace:: +86.4 ps
+.. |GRT_OVERFLOW| replace:: 27 gcell edges, 23 after repair
+.. |IR_VSS_MARGIN| replace:: 0.24 mV

@@ -91,11 +91,11 @@ All stream and AXI ports are registered at the pin.
      - in
      -
      - Scan shift enable and test mode; both 0 in function
-   * - ``scan_in[191:0]``, ``scan_out[191:0]``
+   * - ``scan_in[195:0]``, ``scan_out[195:0]``
      - in, out
      - core_clk
-     - Scan chains of the core domain (96 from the tiles, 96 of the top's own)
-   * - ``scan_in[199:192]``, ``scan_out[199:192]``
+     - Scan chains of the core domain (96 from the tiles, 100 of the top's own)
+   * - ``scan_in[203:196]``, ``scan_out[203:196]``
      - in, out
      - fabric_clk
      - Scan chains of the fabric domain (8 of the top's own)
@@ -290,13 +290,12 @@ stalled and reads are answered within 64 ``fabric_clk`` cycles, records come
 ``(2L + B)/2`` ``core_clk`` cycles apart on average: 126 at 108 bases, 93
 at 75 and 80 at 62. When the segments' lengths differ, the interval is the
 mean of ``(2L + B)/2`` over them: 94.67 cycles for reads cut into 108, 61
-and 61 bases. Three cases can be slower. Below about 56 bases a segment
-the read channel sets the rate. A traceback walk that takes longer than the
-group's next forward pass sets it, which needs long paths with many up and
-left steps (reads of 108 bases with about 54 edits a segment still come
-126.03 cycles apart). A segment of ``L`` bases followed in its group by one
-shorter than about ``(L - 43)/2`` bases slows it too: reads of 108 and 15
-bases in turn come about 88 cycles apart, against 79.5.
+and 61 bases, 95.33 for reads cut into 108, 62 and 62, and 79.5 for reads
+of 108 and 15 bases in turn. Two cases can be slower. Below about 56 bases
+a segment the read channel sets the rate. A traceback walk that takes
+longer than the group's next forward pass sets it, which needs long paths
+with many up and left steps (reads of 108 bases with about 54 edits a
+segment still come 126.03 cycles apart).
 
 Traceback
 ---------
@@ -503,9 +502,11 @@ Shared resources
      - Window write (fetch), base read (dispatch), best-window read
        (traceback)
      - Each slot is written only while it is filling and read only after
-       it is full, so the order is free, with one exception: the slot is
-       released when traceback accepts its best candidate, before the best
-       window is read. Traceback's reads win over the window writes, and
+       it is full, so the order is free, with two exceptions. A slot can
+       be assigned over the words of an older slot whose scoring ends
+       within 64 cycles, and its writes wait until those words are
+       released. The older slot is released when traceback accepts its
+       best candidate, before the best window is read. Traceback's reads win over the window writes, and
        its request holds from the release until the last word is granted,
        so every word is read before the next segment's writes reach it.
        Traceback reads five words of the candidate's row; those past the
@@ -518,8 +519,11 @@ Shared resources
      - A packet never changes a segment already accepted. It waits for a
        free slot
    * - Traceback SRAM pair
-     - Forward pass of one segment, walk of the one before
-     - Each uses its own SRAM of the pair, which swap at every segment
+     - Forward pass of one segment, walk of an earlier one
+     - Each segment takes one half of an SRAM, and the passes take the two
+       SRAMs in turn. A pass and a walk in one SRAM never share a half. The
+       pass writes in every other cycle and the walk's reads give way to
+       its writes, so only delays differ
    * - All SRAMs
      - Memory BIST against function
      - BIST starts only while the engine is idle and keeps the input closed

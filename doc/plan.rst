@@ -97,19 +97,24 @@ index reads need no slot, so a segment does not hold one through the index
 round trip. Segments are assigned in input order. The interval then
 follows the mean of ``(2L + B)/2`` over the segments: with 108-base
 segments the groups alternate with starts 124 cycles apart, and at another
-band width the interval is ``(216 + B)/2`` cycles. With mixed lengths each
-group's traceback must keep up with its lanes where a long segment is
-followed by a short one, which the walk's one-cycle diagonal steps allow
-(Traceback): reads cut into 108, 61 and 61 bases come 94.72 cycles a
-segment apart, against the mean of 94.67 (run R048). A group's traceback
-falls behind when a
-segment of ``L`` bases is followed in the group by one shorter than about
-``(L - 43)/2``, since the forward pass of the short one then waits for the
-walk of the long one: reads of 108 and 15 bases in turn come 87.61 cycles
-apart against a mean of 79.5 (``+test=short_after_long``, run R048). The
-band width is 36, the value of the
-accepted range whose tile comes nearest the planned size (run R001), so a
-candidate takes 252 cycles and a segment 126.
+band width the interval is ``(216 + B)/2`` cycles.
+
+With mixed lengths, fetch, dispatch and each group's traceback must keep
+up wherever a long segment meets a short one. Fetch offers a slot's words
+to the next segment 64 cycles before the slot's scoring ends (Fetch).
+Dispatch keeps two query buffers, and an engine takes its next launch two
+cycles before it is done. A 15-base segment takes 66 cycles, four fewer
+than the launch lead of ``B + 34``, so the segment after it must launch on
+the other engine two cycles before that engine's last base. A traceback
+pass never waits for the walk of the segment before it (Traceback). Reads
+cut into 108, 62 and 62 bases come 95.16 cycles apart, against a mean of
+95.33 over the records measured, those cut into 108, 61 and 61 come 94.74
+against 94.67, and reads of 108 and 15 bases in turn come 79.45 against
+79.33 (79.5 over whole pairs), all by ``make throughput`` in run R052.
+
+The band width is 36, the value of the accepted range whose tile comes
+nearest the planned size (run R001), so a candidate takes 252 cycles and a
+segment 126.
 
 The read cut keeps segments long. While more than 216 bases remain, the
 input unit cuts 108 bases. It splits a remainder of 109 to 216 bases into
@@ -148,16 +153,34 @@ are freed in assignment order, so the words in use form one run. A group
 has four slot records, so it holds four segments of up to 93 bases (16
 words) or three of 94 to 108 (15). A slot is freed when traceback accepts
 the segment's best candidate. Its reads of the best window, five words
-round the row, outrank the window writes on the port and hold it from
-that cycle until the last word is granted, so the next segment's writes
-cannot reach the slot before then. A slot is held from its assignment
-through the fill, about 224 cycles at 62 bases, the dispatch's launch,
-``B + 34`` cycles ahead of the lanes' cycle 0, and scoring, together ``2L
-+ 105`` cycles, and the select, 27 cycles: about 480 cycles at 62 bases,
-against the 4 x 160 cycles that four slots give a group at ``(2L +
-B)/2``; three would leave a slow fill no room (run R047). Each SRAM sees 80 writes and 85 reads per 252 cycles at 108
+round the row, outrank the window writes on the port and hold it from that
+cycle until the last word is granted, so the next segment's writes cannot
+reach the slot before then. A slot is held from its assignment through the
+fill, about 224 cycles at 62 bases and 230 at 108, the dispatch's launch,
+``B + 34`` cycles ahead of the lanes' cycle 0, and scoring, together ``2L +
+106`` cycles, and the select, 27 cycles: about 480 cycles at 62 bases,
+against the 4 x 160 cycles that four slots give a group at ``(2L + B)/2``
+(run R047). Each SRAM sees 80 writes and 85 reads per 252 cycles at 108
 bases, 66% of its port, and 64 writes and 69 reads per 186 cycles at 75
 bases, 72%.
+
+Reads cut into 108, 62 and 62 bases need 5 + 4 + 4 words, so a group holds
+only three of their slots, and each would be held about 590 cycles against
+the 572 that three segments give the group. Dispatch therefore reports a
+segment whose scoring ends in 64 cycles, and fetch counts that slot's words
+as room for the next assignment, which still needs a free slot record,
+because a record is held until its release. The new segment's window reads
+then overlap the end of the scoring, the select and traceback's read of the
+best window. Window bursts are issued in assignment order, and the
+realigner holds the new slot's writes until every word of it has been
+freed. Traceback accepts a best candidate while its pass works on the
+segment before, because the load holds one segment of its own, so the
+release follows the select. At a read latency of 64 fabric cycles the first
+write then comes after the release, and no write waited in the cases of
+``make throughput`` (run R052). At lower latencies, or when a slow walk
+keeps the load full, the writes wait in the group's queue and then hold the
+read channel, which delays later segments but loses nothing: at a read
+latency of 4 every case of ``make throughput`` still passes.
 
 Dispatch reads take a group's port in every other cycle for 32 cycles at a
 time. A segment of 62 bases needs 16 four-word windows, 64 words, in its
@@ -247,27 +270,35 @@ order for each lane.
 Traceback
 ---------
 
-Each group has its own traceback lane. A forward pass of ``2L + 16`` = 232
-cycles writes one 32-bit word (16 cells x 2 bits) for each anti-diagonal
-into one SRAM of the lane's pair, while the walk of the previous segment
-reads at most 232 words from the other. The traceback band is centred on
-the end diagonal of the best candidate, and it can miss the scoring lane's
-path when the net insertion or deletion exceeds 8 bases. The encoder
-therefore applies the score threshold to the traceback score and emits the
-raw segment when it fails. It merges the two groups' records back into
+Each group has its own traceback lane. A forward pass takes ``2L + 16`` =
+232 cycles, one for each anti-diagonal. Cell ``e`` of the 16 works only in
+cycles of the parity of ``e``, so the pass writes the even cells of cycle
+``2p`` and the odd cells of cycle ``2p + 1`` as one 32-bit word ``p`` (16
+cells x 2 bits). A segment then takes ``L + 8`` words, at most 116, and
+each SRAM of the lane's pair holds two segments, one in each half of 128
+words. The passes take the two SRAMs in turn, and a free half of the one
+they take, and the pass writes in every other cycle. The walk reads the
+words in the other cycles, and in every cycle while the pass works in the
+other SRAM.
+
+The traceback band is centred on the end diagonal of the best candidate,
+and it can miss the scoring lane's path when the net insertion or deletion
+exceeds 8 bases. The encoder therefore applies the score threshold to the
+traceback score and emits the raw segment when it fails. It merges the two groups' records back into
 input order.
 
-The walk reads one direction word a step. The next address depends on the
-data just read, and read data must go straight into a register, so a word
-is decoded two cycles after its read. In the cycle before it decodes a
-word, the walk therefore reads the word two addresses below it, which a
-diagonal step needs next: diagonal steps take one cycle each, and an up or
-left step two. A walk of ``L`` diagonal steps then takes about ``L``
-cycles, so that the forward pass of a 61-base segment does not wait for
-the walk of a 108-base one before it, which two-cycle steps would make
-it do (run R047). A path with many indels takes longer and stalls the
-group's next traceback, which lowers throughput but loses nothing: reads
-with about 54 edits a path come 126.03 cycles apart (run R048).
+Word ``p`` holds the cell of diagonal ``e`` in row ``p - floor(e/2)``, so
+every step of the walk stays in its word or moves to the one below. A word
+is decoded three cycles after its read, because read data goes straight
+into a register, so the walk reads up to four words ahead, one a cycle, and
+takes one step a cycle in every direction. The walk holds the next scored
+segment in a register of its own, so the pass of a segment starts while the
+walk of the segment before the last one is still running. With reads of 108
+and 15 bases in turn, a lane's passes and their five-cycle minimum searches
+take 288 of every 318 cycles. A path with many indels takes longer and
+stalls the group's next traceback, which lowers throughput but loses
+nothing: reads with about 54 edits a path come 126.03 cycles apart (run
+R052).
 
 Memories
 --------
@@ -344,14 +375,14 @@ north row mirrored about the x axis.
 Channels between tiles are 8.2 um (10 um at most). The spine was planned
 60 um tall, the 46.8 um SRAM plus a pin-access channel, for a top of about
 18,000 cells. The floorplan script sizes it from the netlist at 58% row
-use, and stops at the die area goal of 80,500 um2. The top's 102,772
-cells ask for 134.46 um, so the spine is 115.02 um with its rows 68.6%
-used, and the die is 292.464 by 275.02 um (run R049). The clock tree,
+use, and stops at the die area goal of 80,500 um2. The top's 105,711
+cells ask for 139.86 um, so the spine is 115.02 um with its rows 71.7%
+used, and the die is 292.464 by 275.02 um (run R053). The clock tree,
 repair and hold buffers add about 10 points of use after placement. At
 65% (a 96.1 um spine, run R007) global routing left 2,671 gcell edges over
 the derated capacity around the reference SRAMs. With the denser rows it
-now leaves 70, none over the free tracks, and detailed routing is clean
-(run R049). SRAMs are spread along the spine in data-flow order
+now leaves 27, none over the free tracks, and detailed routing is clean
+(run R053). SRAMs are spread along the spine in data-flow order
 so that no 80 um bump column pair feeds more than two of them: the pending
 SRAM in the west, one reference SRAM on each side of the centre, and each
 traceback pair beside its lane. SRAMs stay R0 or MY, with their pins facing
@@ -398,9 +429,8 @@ the share of cycles in which the 32 lanes are scoring, and the run fails
 below 95%. The tile is tested where it stands in the top's bench, so its
 power is that of ``u_tile0`` over the same span. Reads that have no place
 in the reference, sent with the threshold at 255 so that they go through
-traceback, do not keep the lanes busy. Their paths hold about 54 edits each,
-and each up or left step of the walk takes two cycles: a segment takes
-126.03 cycles (run R048).
+traceback, do not keep the lanes busy. Their paths hold about 54 edits
+each, and a segment takes 126.03 cycles (run R052).
 
 Clocks and modes
 ----------------
@@ -499,10 +529,10 @@ Chains hold at most 400 flops, stay within one clock domain and never end on
 a synchronizer's first stage. Flops are swapped for scan flops after the
 floorplan and stitched by location after the first global placement. A
 tile's 12 chains come out on its spine edge and go straight to top ports.
-The top has 96 core chains and 8 fabric chains of its own, sized for its
-37,200 core flops at most 400 to a chain (388 in run R048), so the block
-has 200 scan inputs and outputs. Clock gates are ASAP7 ICGs whose test enable
-is ``scan_en``. The chip's pad ring holds the boundary-scan register, so the
+The top has 100 core chains and 8 fabric chains of its own, sized for its
+38,745 core flops at most 400 to a chain (388 in run R052), so the block
+has 204 scan inputs and outputs. Clock gates are ASAP7 ICGs whose test
+enable is ``scan_en``. The chip's pad ring holds the boundary-scan register, so the
 block has none.
 
 Memory BIST runs the March sequence of ``interface.rst`` on all seven SRAMs

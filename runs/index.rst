@@ -530,3 +530,23 @@ the sign-off deck's markers in rules that stock blocks keep.
      - 70, then 120
      - 0
      - 292.464 x 275.02 um
+   * - R052
+     - 734faa3, ad2d36b, 6f06621
+     - top and tile: RTL of the interval mend (slot offer, packed direction words, two query buffers), bench cases ``reads_232`` and ``short_after_long``; tile sign-off, top layout and sign-off
+     - tile SIGNOFF PASS; top SIGNOFF FAIL on VSS drop 1.913% and a 64.45 ps clock edge at TT
+     - +60.2 ps
+     - 0
+     - +3.3 ps
+     - 32, then 29
+     - 0
+     - 292.464 x 275.02 um
+   * - R053
+     - 440a29f, 3965b57
+     - top, release 1.6: bump columns 2.75 um east of the centre, one SRAM a clock leaf; sign-off, routed checks, hand-off
+     - SIGNOFF OPEN on the two 'tool:' rows; VDD 1.371%, VSS 1.866%
+     - +86.4 ps
+     - 0
+     - +3.2 ps
+     - 27, then 23
+     - 0
+     - 292.464 x 275.02 um
