@@ -129,3 +129,13 @@ check-flat-timing`` (every mode at SS and FF), ``check-top-clock``
 ``ci-ir-placements`` (worst placement 1.45%, u_tile0 VSS) and, on the RTL
 and the tile, ``ci-xcheck-rtl`` and ``ci-tile-shift`` (run R052's
 layout, the same RTL and tile).
+
+``make handoff RUN=R053 THREADS=8`` wrote 35 views of both levels with
+their checksums in ``MANIFEST.csv``, and read each mode's stand-alone SDC
+back against the sign-off's slack: 15 mode and corner runs, largest
+difference 0.049 ps (tolerance 1.0 ps), ``CHECK PASS handoff_timing``.
+The build ran while the records were being written, so the manifest names
+commit ``f63b18f`` with a dirty tree for 28 views and commit ``7b4ec0c``
+for the other 7; those commits differ only in records and documents.
+CI from a fresh clone of commit ``f63b18f`` (``.ci/run``, empty ``HOME``)
+passed 14 of 14 steps.

@@ -22,7 +22,7 @@ levels after placement, and the IR maps of both levels; `make images`,
 
 ## Status
 
-Release 1.6 is the commit that records run R053, with the RTL frozen at
+Release 1.6 is commit `7b4ec0c`, with the RTL frozen at
 commit `6f06621`, the layout's inputs those of commit `440a29f` and the
 sign-off's power sources those of commit `3965b57`. Records follow the
 lanes' (2L + B)/2 for segments of one length and, on average, the mean
@@ -256,8 +256,9 @@ lock,design,bench,mutants`), the tile's flow through routing with a check
 of its logs, the equivalence of the placed tile to its RTL, the early
 sign-off of both levels, and the project's own checks in `checks/` with
 their self-test. The last CI run from a fresh clone (`.ci/run` with an
-empty `HOME`), on commit `e6ce1b0`, passed 14 of 14 steps in 20 minutes on
-five cores (run R051). Later commits change records and documents only. Other
+empty `HOME`), on commit `f63b18f`, passed 14 of 14 steps in about 24
+minutes on five cores shared with the hand-off build (run R053). Later
+commits change records and documents only. Other
 targets:
 
 | Target | Result |
